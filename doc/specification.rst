@@ -1,0 +1,580 @@
+.. ============================================================================
+.. specification.rst
+.. Mosbachite-ABT block specification
+.. ============================================================================
+
+==================================
+Mosbachite-ABT block specification
+==================================
+
+1 Design
+========
+
+Mosbachite-ABT computes the attention-backward score gradient for one tensor
+cluster. For each 64 x 64 score tile with head dimension 64 it forms
+dP = dO·V^T, recovers P = exp(c·t − L) from the saved softcap value t, and
+streams dS = P·(dP − D)·(1 − t²) together with P to the tensor engine as
+BF16 pairs. The block is closed on ASAP7 at 1.2 GHz (core_clk period
+0.8333 ns).
+
+The block has two levels. The top level (abt_top) holds the fill port, the
+13 SRAM macros, the sequencer, the V, t and row broadcasts, the output merge
+and the configuration ring. It instantiates 16 copies of one hardened tile
+(abt_tile) in a 4 x 4 array. Each tile holds one query row of dO and its row
+statistics, double-buffered, and computes one score every two cycles.
+
+The following table lists the sizing parameters.
+
+======================== ======= ==========================================
+Parameter                Value   Meaning
+======================== ======= ==========================================
+PRODUCTS_PER_CYCLE (W)   32      FP8 products per tile per cycle
+TILE_COUNT               16      tiles, one query row each per pass
+HEAD_DIM                 64      elements of a dO or V row
+SCORE_TILE               64      query rows and key columns of a score tile
+PASSES                   4       passes per score tile (64 / TILE_COUNT)
+======================== ======= ==========================================
+
+W is fixed at 32, because the locked throughput limit (limit L1) needs one
+score tile every 512 cycles and 16,384 / W = 512 only for W = 32. Section 14
+records the cell counts of the first synthesis.
+
+2 Number formats and arithmetic
+===============================
+
+Every result that leaves the block is fixed here bit for bit. The Python
+reference model follows this section, and the testbench compares the RTL
+against the model with no tolerance.
+
+2.1 Input formats
+-----------------
+
+The following table gives the input formats.
+
+======== ========================= ==========================================
+Operand  Format                    Notes
+======== ========================= ==========================================
+dO       FP8 E5M2, bias 15         exponent 31: infinity (mantissa 0), NaN
+V        FP8 E4M3, bias 7          no infinity, S.1111.111 is NaN, max 448
+t        signed 8-bit, code / 128  range −1 to 127/128, two's complement
+c, L, D  FP32                      natural units, as the forward pass saved
+======== ========================= ==========================================
+
+An E5M2 byte with sign s, exponent field e and mantissa field m (2 bits)
+decodes, for e < 31, to the integer significand Ma = 4·[e ≠ 0] + m and the
+exponent Ea = max(e, 1), with value (−1)^s · Ma · 2^(Ea − 17). An E4M3 byte
+with fields s, e (4 bits) and m (3 bits) decodes, unless it is NaN, to
+Mb = 8·[e ≠ 0] + m and Eb = max(e, 1), with value (−1)^s · Mb · 2^(Eb − 10).
+Subnormal FP8 values are therefore exact.
+
+2.2 Half-dot
+------------
+
+A half-dot is the dot product of 32 dO elements with 32 V elements. Lane k
+(k = 0 to 31) forms the exact product
+
+    Pk = Ma · Mb (0 to 105),  ek = Ea + Eb (2 to 45),  sk = sa xor sb,
+
+with value (−1)^sk · Pk · 2^(ek − 27). Over the lanes with Pk ≠ 0 the largest
+exponent is emax. Each such lane is aligned to emax and truncated toward
+negative infinity to 24 fraction bits of the product scale:
+
+    Tk = floor( (−1)^sk · Pk · 2^(19 − (emax − ek)) )
+
+Lanes with Pk = 0 give Tk = 0. The sum S = ΣTk is formed exactly (it fits in
+a 32-bit signed integer) and the half-dot is S · 2^(emax − 46), rounded to
+FP32 by section 2.4. If every Pk is 0 the half-dot is +0. Note that the
+truncation is that of an arithmetic right shift of the two's complement
+term, so a small negative term never becomes 0.
+
+Special values take precedence, in this order:
+
+1. A lane is NaN when either operand is NaN, or when dO is infinite and the
+   V element is zero (Mb = 0). Any NaN lane makes the half-dot NaN.
+2. A lane with infinite dO and nonzero V is an infinity of sign sk. Lanes
+   of both signs make the half-dot NaN, otherwise it is that infinity.
+
+The result of a half-dot is never subnormal and never overflows, since
+|S · 2^(emax − 46)| lies between 2^-44 and 2^30.
+
+2.3 Score pipeline
+------------------
+
+Let h0 be the half-dot of elements 0 to 31 and h1 that of elements 32 to 63,
+and let k be the t code of the score. The score is computed by these steps,
+each rounded by section 2.4 to the format given.
+
+====== ============================ ======== ==================================
+Step   Operation                    Format   Notes
+====== ============================ ======== ==================================
+1      dP = h0 + h1                 FP32     IEEE addition
+2      x = dP − D                   FP32     IEEE subtraction
+3      ct = c · (k / 128)           FP32     exact product, one rounding
+4      u = ct − L                   FP32     IEEE subtraction
+5      P = exp(u)                   BF16     section 2.5
+6      w = 1 − t² = (16384 − k²) /  BF16     exact value, one rounding
+       16384
+7      a = P · x                    BF16     exact product of BF16 and FP32
+8      dS = a · w                   BF16     exact product of two BF16
+====== ============================ ======== ==================================
+
+The pair {dS, P} leaves the block. A masked score (section 5.3) leaves as
+{+0, +0} and none of these steps is evaluated for it.
+
+2.4 Rounding, zeros, subnormals and NaN
+---------------------------------------
+
+Every operation of section 2.3 computes its exact result and rounds it once,
+to nearest with ties to even, to the format's significand (24 bits for
+FP32, 8 bits for BF16) with an unbounded exponent range. The rules below
+then apply, in order.
+
+- A NaN operand, infinity minus infinity, and zero times infinity give the
+  canonical NaN (FP32 0x7FC00000, BF16 0x7FC0). No other NaN is produced.
+- An infinite operand otherwise gives the IEEE 754 result.
+- A subnormal FP32 or BF16 operand is taken as zero of its sign (inputs c,
+  L and D included).
+- A rounded result of magnitude 2^128 or more is an infinity of its sign.
+- A nonzero rounded result of magnitude below 2^-126 is replaced by zero of
+  its sign.
+- An exact zero sum is +0, except that (−0) + (−0) and (−0) − (+0) are −0.
+  The sign of a zero product is the exclusive OR of the operands' signs,
+  where t = 0 (code 0) is +0 and w = 0 (code −128) is +0.
+
+2.5 Exponential
+---------------
+
+P = exp(u) is computed as 2^(u · log2 e) in fixed point. All shifts below
+are arithmetic and round toward negative infinity.
+
+1. u is converted to the signed integer U = trunc(u · 2^16) (toward zero),
+   saturated to ±(2^24 − 1). A zero or subnormal u gives U = 0.
+2. Y = floor(U · 94548 / 2^16), where 94548 = round(log2 e · 2^16).
+3. n = floor(Y / 2^16) and f = Y − n · 2^16 (0 ≤ f < 2^16). The table
+   index is i = f >> 12 and the offset is r = f & 4095.
+4. The significand is m = A0[i] + ((A1[i] · r) >> 12) +
+   ((A2[i] · ((r · r) >> 12)) >> 12). Its value is m / 2^22, in [1, 2).
+5. P is m · 2^(n − 22) rounded to BF16 by section 2.4 (a carry out of the
+   rounding raises the exponent by one).
+
+The special inputs are: NaN gives the canonical NaN, +infinity gives
++infinity and −infinity gives +0. A large |u| needs no special case,
+because the saturated U gives n = 369 (infinity) or n = −370 (+0).
+
+The coefficients interpolate g(s) = 2^((i + s) / 16) at s = 0, 1/2 and 1:
+with g0 = g(0), gh = g(1/2) and g1 = g(1), b2 = 2·(g1 − 2·gh + g0) and
+b1 = g1 − g0 − b2, A0[i] = round(g0 · 2^22), A1[i] = round(b1 · 2^22) and
+A2[i] = round(b2 · 2^22), each rounded to nearest. The table below is
+printed by the reference model (model/abt_arith.py, function exp2_table)
+and the RTL holds the same constants.
+
+.. include:: exp2_table.rst
+
+The model's unit test states the largest error of P against exp(u) in
+double precision over the whole input range (section 13.1).
+
+3 Data flow and schedule
+========================
+
+A score tile is processed in four passes. In pass q (0 to 3) tile i holds dO
+row 16q + i with its L and D. Every key row j (0 to 63) of V is broadcast as
+two 256-bit halves in consecutive cycles, half 0 (elements 0 to 31) first.
+Each tile forms one half-dot per cycle, so all 16 tiles finish 16 scores
+every two cycles. The two cycles of one key are a key slot. A pass is 64
+slots (128 cycles) and a score tile 512 cycles.
+
+The sequencer issues slots in the order pass, then key. Results leave in the
+same order, as two output beats per slot: tiles 0 to 7, then tiles 8 to 15.
+The output therefore carries one beat per cycle at full rate.
+
+3.1 Jobs and the order of score tiles
+-------------------------------------
+
+Work arrives as jobs. A job has a softcap c, a mask mode and a shape of NQ
+query tiles by NK key tiles (1 to 256 each), written on the configuration
+ring. Its score tiles are sent as fill packets in query-major order: for
+query tile qb = 0 to NQ − 1, key tile kb = 0 to NK − 1 ascending. The mask
+mode selects which tiles are sent and which are causal-diagonal.
+
+=========== ====== ======================================== =====================
+Mode        Code   Score tiles sent, in order               Diagonal tiles
+=========== ====== ======================================== =====================
+none        0      all (qb, kb)                             none
+causal      1      (qb, kb) with kb ≤ qb, tiles above the   kb = qb
+                   diagonal are not sent
+diagonal    2      all (qb, kb)                             every tile
+reserved    3      as none                                  none
+=========== ====== ======================================== =====================
+
+Mode diagonal serves block-local attention, where every score tile is
+masked as a causal diagonal. For example, a causal job with NQ = NK = 3
+sends six packets, (0,0), (1,0), (1,1), (2,0), (2,1), (2,2), and packets 0,
+2 and 5 are diagonal. The sequencer counts qb and kb itself, and the fill
+packets carry no coordinates.
+
+3.2 Masking
+-----------
+
+In a diagonal tile the score of query row r (0 to 63 within the tile) and
+key j is masked when j > r. Masking works at two levels.
+
+- Key slots in which every tile is masked (j > 16q + 15 in pass q) are
+  skipped: the sequencer issues no V or t read and no broadcast, and the
+  merge emits the two zero beats of that slot in its place. This is 96 of
+  the 256 slots of a diagonal tile.
+- In the other slots each tile gets a mask bit with its t byte. A masked
+  element enters the tile as invalid, so no register of its datapath is
+  loaded, and a zero tag on an always-clocked sideband makes the result
+  stage emit {+0, +0}.
+
+The output order, the beat count and the latency never change with
+masking.
+
+4 Memories
+==========
+
+All memories are single-port ASAP7 fakeram macros at the top, each behind a
+wrapper. Every data memory is double-buffered by macro pair: the fill port
+writes only the back pair, and the sequencer reads the live pair, except for
+the row preload of section 6.3. The following table lists the macros.
+
+====== ================ ===== ======================================= =========================
+Data   Macro            Count Word and address                        Reads
+====== ================ ===== ======================================= =========================
+V      fakeram7_64x256  4     A: half 0 of row j, B: half 1, addr j   one half-row per cycle
+dO     fakeram7_64x256  4     A: half 0 of row r, B: half 1, addr r   row preload only
+t      fakeram_256x64   4     addr 64q + j, A: rows 16q to 16q + 7,   one word per cycle
+                              B: rows 16q + 8 to 16q + 15
+L, D   fakeram7_128x64  1     addr 64b + r for buffer b, {L, D}       16 per pass
+====== ================ ===== ======================================= =========================
+
+Byte m (bits 8m + 7 to 8m) of a t word holds the t code of row 16q + m (A)
+or 16q + 8 + m (B). Byte e of a V or dO word holds element 32h + e of half h.
+An L/D word holds L in bits 63 to 32 and D in bits 31 to 0.
+
+The L/D macro serves both buffers, one half each. Its fill writes therefore
+compete with the live reads, and reads always win (section 6.4).
+
+No logic relies on rd_out while ce_in is low, and the project's SRAM models
+drive unknown data then. Every macro's read data enters a two-entry capture
+buffer that hold never freezes (section 7.2).
+
+5 Tile
+======
+
+5.1 Function
+------------
+
+A tile holds two row buffers, each with one dO row (two 256-bit halves) and
+one {L, D} word. The top preloads the back row buffer during the pass before
+the one that uses it. The first half-0 beat of a pass (v_first) swaps the
+buffers. Every stage that reads the row buffer carries its own copy of the
+buffer select, so scores of the previous pass still in the pipeline use the
+previous row.
+
+For each key slot the tile receives half 0 and then half 1 of the V row, and
+with half 1 its t code. It forms h0 and h1 by section 2.2 and the rest of
+the score by section 2.3, and presents {dS, P} on res_data with res_valid
+for one cycle.
+
+5.2 Pipeline
+------------
+
+Every tile input is registered at the tile edge, and every output is driven
+from a register. The tile latency is the number of cycles from the cycle in
+which a half-1 beat is on the tile's input pins to the cycle in which its
+res_valid is high, with hold low throughout. It is TILE_LATENCY in the RTL
+package (abt_pkg) and is 17 cycles. The half-dot path takes half 0 and
+half 1 in consecutive cycles, holds h0 for one cycle and adds the halves.
+The P path starts from the t code of half 1 and runs in parallel.
+
+5.3 Masking and operand isolation
+---------------------------------
+
+With t_mask high the tile loads neither V half nor the t code of that slot,
+and every stage's valid bit stays low, so their clock gates stay closed. A
+zero tag bit moves down a sideband pipeline of TILE_LATENCY stages that is
+clocked whenever hold is low. The result stage presents {+0, +0} with
+res_valid high for a tagged slot.
+
+5.4 Clock gating
+----------------
+
+A root clock gate, enabled by active or reset, stops the whole tile between
+jobs. Below it, one level of stage clock gates serves the pipeline
+registers, each enabled by (stage valid and not hold) or reset. Row buffer
+halves have their own gates, enabled by their write. The valid, zero-tag
+and hold registers sit behind the root gate only. No register has more than
+two gates between it and the tile's clock pin. All gates are the ASAP7
+integrated clock gate behind the wrapper abt_clock_gate, with scan_en on the
+test enable.
+
+5.5 Hold
+--------
+
+The tile registers its hold pin. When that register is high, no pipeline or
+sideband register changes at the next edge. The top drives the hold pin one
+cycle ahead of its own freeze (section 7.2), so the tile and the top freeze
+on the same edge.
+
+6 Sequencer and fill
+====================
+
+6.1 Score tile schedule
+-----------------------
+
+A score tile starts when its fill packet is complete, its pass-0 row
+preload is done and the previous score tile has issued its last slot. It
+then issues 256 slots without a gap while hold is low. In the first cycle of
+slot (q, j) the sequencer reads V macro A and t macro A at j and 64q + j,
+in the second cycle V macro B and t macro B, from the live pair. The
+sequencer computes each tile's mask bit from the mode, the diagonal flag of
+the score tile, q, i and j, and skips slots whose 16 elements are all
+masked.
+
+6.2 Buffers
+-----------
+
+Each of the V, dO and t pairs and each half of the L/D macro is either live,
+back-filling, or back-full. At reset pair 0 is back-filling and pair 1 is
+empty. A completed packet makes its pair back-full. When the live score
+tile has issued its last slot and the back pair is full, the pairs swap, and
+the old live pair becomes the next back pair that the fill may write.
+
+6.3 Row preload
+---------------
+
+During pass q (q = 0 to 2) the sequencer loads the rows of pass q + 1 from
+the live dO pair and L/D half into every tile's back row buffer. During
+pass 3 it loads pass 0 of the next score tile from the back pair, once the
+fill has written that packet's dO rows 0 to 15 and L/D rows 0 to 15 (group
+31 and L/D beat 3, beat 99 of the packet). Each tile takes three writes
+(row_sel 0: dO half 0, 1: dO half 1, 2: {L, D} in row_data bits 63 to 0), so
+a preload takes 48 cycles. A preload starts no earlier than slot 16 of a
+pass, by which time the pass before it has left every tile's pipeline.
+
+6.4 Fill port
+-------------
+
+The fill port takes 256-bit beats on a valid/ready handshake. fill_ready is
+driven from a register. The port accepts beats only while a job is running
+and fewer of its packets have been taken than the job has score tiles, and
+only into a pair that is back-filling. Each macro pair has a one-beat write
+buffer. A read on the same macro takes priority, and the buffered beat is
+written in the next free cycle. fill_ready falls early enough that no
+accepted beat is ever dropped.
+
+A packet is exactly 400 beats (interface specification, section 3). The
+packet ends at its 400th beat whatever fill_last says. A fill_last on an
+earlier beat, or a 400th beat without fill_last, sets the sticky framing
+error bit, and the beat is otherwise taken as usual.
+
+7 Output, hold and merge
+========================
+
+7.1 Merge
+---------
+
+The merge takes the 16 results of a slot, or a skipped slot's zero token, in
+one register and emits two beats into the output FIFO: pairs of tiles 0 to 7
+first, then tiles 8 to 15. out_last marks the last beat of a score tile. A
+skipped slot's token reaches the merge through a delay line that matches
+the broadcast and TILE_LATENCY, so order never changes.
+
+7.2 Hold
+--------
+
+The output FIFO has eight entries. Its head is the output register, and
+out_ready drives the head's load enable and the FIFO's pop directly, so a
+beat is held in the very cycle that out_ready is low. hold_request is
+registered from the FIFO occupancy: it is high while four or more entries
+are used. It is delayed by one more register (hold_early), which stops SRAM
+read requests and the sequencer and drives the tiles' hold pins, and by
+another (hold_late), which freezes every pipeline register of the top.
+The tiles' own registered hold equals hold_late. At most three beats enter
+the FIFO after the occupancy reaches four, so it never holds more than
+seven.
+
+The capture buffers take the read data of a read issued in the last cycle
+before hold_early rose, and give it to the datapath when hold_late falls.
+
+8 Configuration ring and jobs
+=============================
+
+The ring is a registered 32-bit daisy chain in the ring_clk domain with
+hop-count addressing. Its packet format and registers are in the interface
+specification, sections 4 and 5.
+
+8.1 Job start
+-------------
+
+A write of 1 to CONTROL.start copies C, MODE and SHAPE into a ring_clk
+holding register and sets STATUS.pending. The holding register then stays
+unchanged until the core has taken it, so later ring writes affect only the
+next start. A start while pending is set is dropped and sets the sticky
+STATUS.start_lost bit.
+
+The crossing is a four-phase request and acknowledge. The ring side raises
+request only while acknowledge and the synchronized core reset are low.
+The core side takes the holding register (a qualified crossing) when the
+synchronized request is high, it has seen request low since its own reset,
+and the previous job has left the tiles (R6). It then raises acknowledge and
+starts the job. The ring side clears pending and drops request on the
+synchronized acknowledge, and the core drops acknowledge when it sees
+request low.
+
+8.2 Resets during a crossing
+----------------------------
+
+A core reset cancels a pending request: the ring side sees the synchronized
+core reset, drops request, clears pending and sets the sticky STATUS.aborted
+bit. After its reset the core takes no request until it has seen request
+low, so it never restarts an aborted job. A ring reset clears the ring
+side's registers but not the holding register, so a core that takes the
+request during the ring reset takes the configuration as written. A job
+that the core has taken runs to its end whatever the ring does.
+
+9 Clocks, resets and modes
+==========================
+
+The following table lists the clocks.
+
+========= =========== ============= ============ ==============================
+Clock     Pin edge    func          shift        Relation
+========= =========== ============= ============ ==============================
+core_clk  west        0.8333 ns     10 ns        asynchronous to ring_clk
+ring_clk  west        5.0 ns        10 ns        asynchronous to core_clk
+========= =========== ============= ============ ==============================
+
+Each reset pin is active low and asynchronous at the pin. It enters a
+two-flop synchronizer of its own clock, followed by one distribution
+register at the top and, for core_rst_n, one more inside each tile. All
+resets inside the block are synchronous. Reset is ORed into every clock-gate
+enable, so every flip-flop sees edges while it is in reset.
+
+The following table gives what each reset clears and its minimum length.
+The minimum covers the synchronizer, the distribution registers, an edge at
+every flip-flop, and the other domain's two-flop synchronizer with its
+response, counted in the slower clock.
+
+============ ============================================== ========================
+Reset        Clears                                         Minimum low time
+============ ============================================== ========================
+core_rst_n   job, sequencer, buffers (contents kept),       32 core_clk periods and
+             fill port, tiles, merge, output FIFO,          4 ring_clk periods
+             framing error, acknowledge
+ring_rst_n   ring registers, request, pending, sticky bits  8 ring_clk periods and
+             (holding register kept)                        32 core_clk periods
+============ ============================================== ========================
+
+No port accepts a transfer while the logic behind it is in reset:
+fill_ready and out_valid are low during a core reset and in the first cycle
+after it, and ring_out_valid is low and ring input is ignored during a ring
+reset.
+
+The following table gives the modes.
+
+====== ========= =========== ============================================
+Mode   scan_en   scan_mode   Use
+====== ========= =========== ============================================
+func   0         0           normal operation
+shift  1         1           scan shift at 100 MHz on both clocks
+====== ========= =========== ============================================
+
+10 Pipeline and latency
+=======================
+
+The latency is counted from the cycle in which V macro A is read for half 0
+of a key (ce_in high, address j) to the cycle in which the last beat of
+that key's slot is first valid on out_data, with out_ready high. The
+following table gives the stages.
+
+========== ========================================= ===================
+Cycle      Stage                                     Place
+========== ========================================= ===================
+0          V macro A read (half 0)                   top, band
+1          V macro B read (half 1), A data captured  top, band
+2          broadcast register loaded with half 0     top, band
+3          half 0 on the tile pins                   tile input
+4          half 1 on the tile pins                   tile input
+5 to 20    half-dot, FP32 adds, BF16 products        tile
+21         res_valid (TILE_LATENCY = 17 after 4)     tile
+22         merge input register                      top, east column
+23         beat of tiles 0 to 7 valid on out_data    top, east column
+24         beat of tiles 8 to 15 valid on out_data   top, east column
+========== ========================================= ===================
+
+The latency is 24 cycles against limit L8 (32 cycles). The own
+harness measures it (section 13).
+
+11 Floorplan
+============
+
+The floorplan is derived in doc/floorplan.rst from the trial netlist, in
+this order: the tiles at 58% utilization, the SRAMs along the north edge
+with an 11 um pin channel each, and the top's cells at 52% of the area open
+to them. The tile shape is chosen to bring the outline nearest 1.3:1. The
+pins are placed by edge: fill on the north, output on the east, clocks,
+resets and ring on the west, scan on the south. Tiles route M2 to M6, the
+top M2 to M7, and M8 and M9 carry only the top's power mesh.
+
+12 Clock and power plans
+========================
+
+core_clk enters on the west edge. An M7 trunk runs to the array centre and
+an H-tree drives the 16 tile clock pins, each at the centre of its tile's
+north edge. The split of the 595 ps insertion limit is 240 ps at the top
+and 300 ps inside a tile, with 55 ps held back. Clock buffers and gates are
+LVT at both levels. SRAM clock pins are taken off the macro tree and hung on
+the register tree. ring_clk has its own small tree in the west strip.
+
+The tile grid is M1 and M2 rails with M5 and M6 straps, with supply pins on
+M6. The top adds M5 and M6 straps in its own regions and an M8 and M9 mesh
+over the whole die. Supply bumps are VDD and VSS each on a 50 um square
+grid, offset by half a pitch, with 16 um pads, and each bump feeds through
+points on the M9 straps under its pad. The static drop limit of 2% is
+shared as 0.3% in a tile and 1.7% at the top, with 2.5 mW for each SRAM.
+
+13 Verification
+===============
+
+13.1 Reference model
+--------------------
+
+model/ holds the Python reference model of sections 2 to 8 and its unit
+tests. It generates the testbench's vectors into tests/cases/.
+
+13.2 Testbench
+--------------
+
+tb/ holds the self-checking top-level testbench, which compares every output
+beat with the model's. Its runs are listed in doc/verification.rst.
+
+14 Limits
+=========
+
+The following table holds the specification's numbered limits. Where a
+limit is locked for sign-off, the locked limits file holds the same value.
+
+===== ============================================== =============== ========================================
+Id    Limit                                          Value           Derivation or source
+===== ============================================== =============== ========================================
+L1    score tile interval within a job               512 cycles      16,384 / W at W = 32
+L2    core_clk period (func), at SS 0.63 V 100 C     0.8333 ns       1.2 GHz
+L3    clock uncertainty, setup and hold              25 ps, 8 ps     customer requirement
+L4    on-chip variation derate                       5%              customer requirement; 10% on SRAMs
+L5    fill input and output delay                    415 ps          customer requirement
+L6    output port input and output delay             335 ps          customer requirement
+L7    ring port input and output delay               2.0 ns          customer requirement
+L8    V row read to last dS/P pair                   32 cycles       tensor engine scheduler
+L9    clock insertion, block pin to any flip-flop    595 ps          240 top + 300 tile + 55 reserve
+L10   clock skew over all flip-flops                 100 ps          customer requirement
+L11   SLVT share of cells                            28%             customer requirement
+L12   idle power, share of full load                 15%             standard cells only
+L13   causal-diagonal power, share of full load      65%             standard cells only
+L14   flip-flops behind a clock gate                 92%             customer requirement
+L15   static IR drop, tile and top                   0.3%, 1.7%      2% shared by level
+L16   channels between tiles                         12 um           customer requirement
+L17   starting utilization, tile and top             58%, 52%        customer requirement
+L18   outline aspect ratio                           about 1.3:1     customer requirement
+===== ============================================== =============== ========================================
