@@ -1,0 +1,72 @@
+.. ============================================================================
+.. design_review.rst
+.. Faults found in the plan and how they are covered
+.. ============================================================================
+
+=====================
+Design review results
+=====================
+
+1 Scope
+=======
+
+The plan was reviewed against the customer's requirements before design
+work, by readers who had no part in it. Each fault below was shown with a
+concrete failing case. The fix is part of the specification, and the last
+column names the test or run that covers it. Rows R1 to R10 come from the
+first review of the plan, rows S1 to S4 from a second review, and rows D1
+onwards from faults found while the specification was written.
+
+2 Findings
+==========
+
+The following table lists the findings in the order of the data flow.
+
+==== ======== ============================================ ============================================ ============================================
+Id   Severity Failing case                                 Fix                                          Covered by
+==== ======== ============================================ ============================================ ============================================
+R1   high     The next score tile's pass-0 rows were only  The pass-0 preload runs in pass 3 from the   Bench runs workload (score_tile_cycles = 512
+              readable after the swap, so loading them     back pair once beat 99 of its packet is      over 17 tiles) and fill (bubbles, and a fill
+              delayed every score tile by 16 to 48 cycles. written, with reads before fill writes.      delayed to its latest beat).
+R2   high     A read issued just before hold froze the     Two-entry capture buffer per macro, never    Bench runs stalls (seeds 1 and 2) and
+              read register was lost, and the frozen       frozen by hold. Reads stop one cycle before  expspread, with stalls at every offset of a
+              address re-read unknown data.                the datapath freezes.                        key slot and at pass and tile boundaries.
+R3   high     Masked slots kept every stage switching, so  Fully masked key slots issue no read or      Bench run partial (every masked pair +0).
+              the causal-diagonal load stayed near 75 to   broadcast. Masked elements enter the tile    Power of the three workloads (a later run).
+              85% of full load against 65%.                as invalid with a zero tag.
+R4   medium   c and L were taken in base-2 units, so every The exp unit scales by log2 e in fixed       Model unit test of exp against double
+              P was wrong for the saved natural values.    point, then evaluates exp2 (section 2.5).    precision. Bench run expspread.
+R5   high     Tile root gates were shut during reset, so   Reset is ORed into every clock-gate enable.  Bench run resets from a random start.
+              no tile flip-flop saw an edge and stale      The minimum reset length covers an edge at   Four-state reset run and gate-level runs
+              valid bits survived.                         every flip-flop.                             (a later run).
+R6   medium   Back-to-back jobs changed cfg_c while the    The core takes a new job only after the      Bench run twojobs.
+              previous job still had scores in flight.     previous job has left the tiles.
+R7   high     With out_ready only registered, the output   out_ready drives the FIFO head's load        Bench runs stalls, every beat checked once
+              register advanced while out_ready was low.   enable and pop directly.                     and in order. Timing of the out_ready path.
+R8   high     One row of all 13 macros with pin channels   The outline is derived from the trial        Floorplan derivation and the own floorplan
+              is wider than the first die, and that die    netlist (tiles at 58%, SRAM row with pin     check in CI. Congestion map of the SRAM
+              put the top near 41% utilization.            channels, top at 52%).                       channels (a later run).
+R9   medium   RVT clock buffers cannot cover the 530 um    LVT clock buffers and gates, M7 trunk,       Flat insertion-delay and skew report (a
+              from the pin to the far tile pin in 240 ps.  240 ps top and 300 ps tile.                  later run).
+R10  high     One feed point per bump gave about 2.6%      Feed points on the M9 straps under each      signoff ir at both levels (a later run).
+              static drop at the SRAM row.                 16 um pad, tighter mesh over the SRAM row.
+S1   high     A core reset of one ring_clk period let the  The ring side cancels a pending request on   Bench run ring_reset_cycles (a core reset in
+              core leave reset before the ring side saw    the synchronized core reset. The core takes  every ring_clk cycle of a start transfer).
+              it, so the core took the same start again.   a request only after seeing it low since     Ring unit bench.
+                                                           its reset. Minimum lengths include the
+                                                           other domain's synchronizer.
+S2   high     The order of score tiles in a job was not    Query-major order is fixed, with the tiles   Model test of the diagonal positions. Bench
+              given, so the diagonal packets of a causal   above the diagonal not sent in causal mode   run fill (causal, NQ = NK = 3, diagonal
+              job depended on an unstated assumption.      (section 3.1).                               packets 0, 2 and 5).
+S3   medium   Fully blocked channels left the H-tree       Sites for clock buffers and repeaters are    Own floorplan check. Clock tree and routing
+              buffers and result repeaters no legal site.  reserved in the channels before the outline  of the top (a later run).
+                                                           is fixed, and count in top utilization.
+S4   medium   A ring write after a start changed the       The start copies the configuration into a    Bench run twojobs (a write of C after the
+              configuration of the job still waiting for   holding register, kept until taken. Pending  start, and a second start while pending).
+              the core.                                    is readable, a second start is dropped and
+                                                           flagged.
+D1   high     A tile that swaps its row buffer on the      Every stage that reads the row buffer        Tile unit bench (pass change with the
+              first beat of a pass computes the last keys  carries its own buffer select. Preloads      previous pass in flight). Bench run
+              of the previous pass, still in flight, with  start no earlier than slot 16 of a pass.     workload.
+              the new row's D.
+==== ======== ============================================ ============================================ ============================================
