@@ -77,13 +77,16 @@ A half-dot is the dot product of 32 dO elements with 32 V elements. Lane k
 
 with value (−1)^sk · Pk · 2^(ek − 27). Over the lanes with Pk ≠ 0 the largest
 exponent is emax. Each such lane is aligned to emax and truncated toward
-negative infinity to 24 fraction bits of the product scale:
+negative infinity on a grid of 2^-24 of the largest product's scale
+(2^(emax − 22)):
 
     Tk = floor( (−1)^sk · Pk · 2^(19 − (emax − ek)) )
 
 Lanes with Pk = 0 give Tk = 0. The sum S = ΣTk is formed exactly (it fits in
 a 32-bit signed integer) and the half-dot is S · 2^(emax − 46), rounded to
-FP32 by section 2.4. If every Pk is 0 the half-dot is +0. Note that the
+FP32 by section 2.4. If every Pk is 0 the half-dot is +0. The formula is
+normative: for a product of 64 or more the grid lies 25 bits below its
+leading bit. Note that the
 truncation is that of an arithmetic right shift of the two's complement
 term, so a small negative term never becomes 0.
 
@@ -127,16 +130,16 @@ The pair {dS, P} leaves the block. A masked score (section 5.3) leaves as
 Every operation of section 2.3 computes its exact result and rounds it once,
 to nearest with ties to even, to the format's significand (24 bits for
 FP32, 8 bits for BF16) with an unbounded exponent range. The rules below
-then apply, in order.
+then apply, in order. A subnormal FP32 or BF16 operand is first taken as
+zero of its sign (inputs c, L and D included), and the rules treat it as
+that zero.
 
 - A NaN operand, infinity minus infinity, and zero times infinity give the
   canonical NaN (FP32 0x7FC00000, BF16 0x7FC0). No other NaN is produced.
 - An infinite operand otherwise gives the IEEE 754 result.
-- A subnormal FP32 or BF16 operand is taken as zero of its sign (inputs c,
-  L and D included).
 - A rounded result of magnitude 2^128 or more is an infinity of its sign.
 - A nonzero rounded result of magnitude below 2^-126 is replaced by zero of
-  its sign.
+  its sign. A value that rounds up to 2^-126 is kept.
 - An exact zero sum is +0, except that (−0) + (−0) and (−0) − (+0) are −0.
   The sign of a zero product is the exclusive OR of the operands' signs,
   where t = 0 (code 0) is +0 and w = 0 (code −128) is +0.
@@ -170,8 +173,10 @@ and the RTL holds the same constants.
 
 .. include:: exp2_table.rst
 
-The model's unit test states the largest error of P against exp(u) in
-double precision over the whole input range (section 13.1).
+The largest relative error of P against exp(u) over the finite normal
+results is 0.0041 (2^-7.91), near |u| = 87, measured by the model's unit
+test over every FP32 exponent. About 4.3e-4 of it comes from the rounded
+log2 e constant.
 
 3 Data flow and schedule
 ========================
@@ -209,7 +214,9 @@ reserved    3      as none                                  none
 Mode diagonal serves block-local attention, where every score tile is
 masked as a causal diagonal. For example, a causal job with NQ = NK = 3
 sends six packets, (0,0), (1,0), (1,1), (2,0), (2,1), (2,2), and packets 0,
-2 and 5 are diagonal. The sequencer counts qb and kb itself, and the fill
+2 and 5 are diagonal. In causal mode with NQ different from NK, the tiles
+sent are those with kb ≤ qb and kb < NK, so query tiles qb ≥ NK have no
+diagonal tile. The sequencer counts qb and kb itself, and the fill
 packets carry no coordinates.
 
 3.2 Masking
