@@ -144,7 +144,8 @@ unchanged.
 ===========
 
 The registers are in the ring_clk domain. A write to a read-only or unused
-address is ignored, and a read of an unused address returns 0.
+address is ignored, and a read of an unused address or of CONTROL returns 0.
+Only the fields below are stored, and other bits read as 0.
 
 ========= ========== ====== ============ =====================================================
 Address   Name       Access Reset        Fields
@@ -195,10 +196,14 @@ Ring write during a running job      Changes the register only. The running job 
                                      taken start keep their configuration. A pending
                                      start keeps its holding register.
 Second start while pending           Dropped, STATUS.start_lost is set.
+Start while the core is in reset     Cancelled at once, STATUS.aborted is set.
+Sticky event and its W1C clear in    The event wins, the bit stays set.
+one cycle
 Core reset during a ring-to-core     The pending start is cancelled and STATUS.aborted
 transfer                             is set. If the core took the start before the reset,
-                                     the job is aborted by the reset. The start is never
-                                     taken twice.
+                                     the job is aborted by the reset, and STATUS.aborted
+                                     may or may not be set (the order is free). The start
+                                     is never taken twice.
 Ring reset during a ring-to-core     A start the core has already taken runs. A start not
 transfer                             yet taken either runs with the configuration written
                                      before it or is lost. The order is free.

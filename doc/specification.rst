@@ -457,7 +457,10 @@ Each reset pin is active low and asynchronous at the pin. It enters a
 two-flop synchronizer of its own clock, followed by one distribution
 register at the top and, for core_rst_n, one more inside each tile. All
 resets inside the block are synchronous. Reset is ORed into every clock-gate
-enable, so every flip-flop sees edges while it is in reset.
+enable, so every flip-flop sees edges while it is in reset. The one
+exception is the ring side's holding register, whose data flip-flops have
+no reset and whose gate opens only on a start, so that a ring reset never
+changes a configuration that the core may be taking.
 
 The following table gives what each reset clears and its minimum length.
 The minimum covers the synchronizer, the distribution registers, an edge at
@@ -473,6 +476,12 @@ core_rst_n   job, sequencer, buffers (contents kept),       32 core_clk periods 
 ring_rst_n   ring registers, request, pending, sticky bits  8 ring_clk periods and
              (holding register kept)                        32 core_clk periods
 ============ ============================================== ========================
+
+Both clocks must run during a reset, because no flip-flop is asynchronous.
+A ring reset takes effect at the fourth ring_clk edge after ring_rst_n
+falls. After ring_rst_n rises, ring words are ignored at edges one to three,
+and the fourth edge is the first that takes a word, so a ring master must
+wait four ring_clk periods.
 
 No port accepts a transfer while the logic behind it is in reset:
 fill_ready and out_valid are low during a core reset and in the first cycle

@@ -1,0 +1,210 @@
+.. ============================================================================
+.. verification.rst
+.. Top-level testbench of Mosbachite-ABT
+.. ============================================================================
+
+===============================
+Mosbachite-ABT verification
+===============================
+
+1 Testbench
+===========
+
+The top-level testbench (module abt_tb) drives abt_top through its ports
+alone and compares every output beat with the reference model bit for bit.
+It was written from the block specification and the interface
+specification, without reference to the RTL below the port list of
+abt_top. It instantiates the design once as dut and holds scan_en,
+scan_mode and scan_in at 0.
+
+The following table lists its modules.
+
+=============== ==================== ==================================================
+Module          File                 Function
+=============== ==================== ==================================================
+abt_tb          tb/abt_tb.sv         clocks, resets, design, jobs and the twelve runs
+abt_tb_fill     tb/abt_tb_fill.sv    fill packets, gaps, framing faults, acceptance checks
+abt_tb_output   tb/abt_tb_output.sv  out_ready pattern, beat comparison, tile timing
+abt_tb_ring     tb/abt_tb_ring.sv    ring packets, register model, ring_out checks
+=============== ==================== ==================================================
+
+1.1 Clocks and sampling
+-----------------------
+
+core_clk runs at the period given by +period_ns (0.8333 ns in func) and
+ring_clk at 5.0 ns, with a start phase taken from +seed so that the two
+clocks keep no fixed relation. Every agent drives its inputs and samples
+the design's outputs at the falling edge of its clock. Because the design
+drives fill_ready, out_valid and ring_out_valid from registers, the values
+seen there decide each transfer at the next rising edge. The resets are
+changed just after a rising edge of their own clock.
+
+1.2 Resets
+----------
+
+Both reset pins are low from time 0. The testbench counts rising edges
+while a pin is low and after it rises, and takes the two synchronizer flops
+and the distribution register of the block specification, section 9, into
+account. The following table gives the windows that follow.
+
+============================================== ==================================================
+Window                                         Rule
+============================================== ==================================================
+before the fourth edge of the first reset      no output is judged
+from the fourth edge with core_rst_n low to    fill_ready and out_valid low, queued fill and
+the fourth edge after it rises                 expected beats dropped
+from the fourth edge with ring_rst_n low to    ring_out_valid low, ring words ignored, register
+the third edge after it rises                  model back at its reset values
+fourth ring_clk edge after ring_rst_n rises    first ring word is sampled and performed
+============================================== ==================================================
+
+A reset pulse lasts its minimum low time from the block specification,
+section 9, rounded up to the next edge: 32 core_clk periods for core_rst_n
+and 8 ring_clk periods for ring_rst_n at the func periods.
+
+1.3 Checks
+----------
+
+The following table lists the checks. Each run stops at its first failure,
+printing the context, a line "BENCH FAIL" with the reason, and a $error.
+
+================================= ==========================================================
+Check                             Fails when
+================================= ==========================================================
+beat comparison                   out_data or out_last of a transfer differs from the next
+                                  line of expect.hex
+beat count                        a beat is offered with none expected, or an expected beat
+                                  has not arrived 4000 cycles after the one before it
+held beat                         out_valid, out_data or out_last change while out_valid is
+                                  high and out_ready low
+masked pairs                      a pair that the mask mode masks is not +0 in the output
+                                  or in expect.hex
+fill acceptance                   a fill beat is taken before its job's start was written,
+                                  or beyond the job's packets
+reset windows                     fill_ready, out_valid or ring_out_valid high in the
+                                  windows of section 1.2
+ring forwarding                   ring_out differs from the model one ring_clk cycle after
+                                  each word (hop decrement, response bit, read data)
+registers                         ID, C, MODE, SHAPE or an unused address reads other than
+                                  the model's value
+STATUS                            a bit differs from the value the run expects
+score tile interval               the interval between out_last beats exceeds 512 cycles
+watchdog                          a run passes its cycle limit
+================================= ==========================================================
+
+2 Runs
+======
+
+Each run is selected by its plusargs and ends with "BENCH PASS" or "BENCH
+FAIL" followed by $finish. The following table lists the runs and the
+review items of the plan review that each one covers.
+
+=========================== ========= ====================================================== ========
+Plusargs                    Case      Checks                                                 Review
+=========================== ========= ====================================================== ========
++test=workload              workload  full-rate fill, out_ready high, all beats, prints      R1, R3
+                                      FIGURE score_tile_cycles, full-load activity
++test=partial               partial   as workload with every tile diagonal, masked pairs     R3
+                                      +0, interval at most 512, partial-load activity
++test=idle                  none      register reset values, forwarding of requests and      R3
+                                      responses, no output and fill_ready low for 3000
+                                      cycles, idle activity
++test=stalls +seed=1        small     out_ready stalls of 1 to 40 cycles, on both cycles of  R2, R7
+                                      a key slot and at pass and tile boundaries, and
+                                      random out_ready bursts
++test=fill                  causal    random fill gaps in packets 0 to 2, packets 3 to 5     R1
+                                      offered late, interval 512 at tiles 3 to 5
++test=twojobs               twojobs   job B started while A runs, STATUS.pending, later      R6
+                                      writes of C, MODE and SHAPE, second start sets
+                                      start_lost, every result of both jobs
++test=resets +seed=3        small     random start, core reset and ring reset alone in       R5
+                                      mid-traffic, pending start aborted by a core reset,
+                                      STATUS.core_reset, both resets together, each at its
+                                      minimum length, access in the first cycle after
++test=ring_reset_cycles     small     core reset and ring reset starting in each of the      R5
+                                      first eight ring_clk cycles of a start transfer,
+                                      start taken at most once, a following job correct
++test=special               special   special values, full rate                              R4
++test=framing               small     early fill_last in packet 0 and a missing one on beat
+                                      399 of packet 1, STATUS.framing set and cleared by
+                                      the next start, output unchanged
++test=expspread             expspread c·t − L over the exp range, random stalls and fill     R4
+                                      gaps
++test=stalls +seed=2        causal    random stalls on causal tiles                          R2, R3,
+                                                                                             R7
+=========================== ========= ====================================================== ========
+
+2.1 Throughput figure
+---------------------
+
+The workload run measures the core_clk cycles from the out_last beat of the
+first score tile to that of the last, divided by the number of tiles after
+the first, and prints it as "FIGURE score_tile_cycles N". The run fails
+above 512 cycles (limit L1).
+
+2.2 Late fill
+-------------
+
+In the fill run, the packet of tile n + 1 is offered from 48 cycles after
+tile n issues its first slot. That cycle is found from the tile's first
+output beat, which leaves 23 cycles after its first V read (block
+specification, section 10). At one beat per cycle the last beat then
+arrives 448 cycles into tile n. This leaves 64 cycles for fill_ready stalls,
+of which the row preload of the next tile can cause at most 48 (32 dO reads
+and 16 L/D reads on the macros being filled), and for the packet to become
+complete before tile n issues its last slot.
+
+2.3 Start transfers under reset
+-------------------------------
+
+In the ring_reset_cycles run, every probe writes CONTROL.start for a job of
+one score tile and starts a reset 0 to 7 ring_clk cycles after the start
+word is sampled. After a core reset, the job must not run again (no fill
+beat is taken and STATUS shows neither pending nor busy for 150 cycles),
+whether or not STATUS.aborted is set. After a ring reset, the job either
+runs and gives the expected beats, or is lost with STATUS clear, in which
+case it is started again. Either way a job then runs to the end and is
+compared in full.
+
+3 Vectors
+=========
+
+The reference model writes the vectors with model/gen_cases.py into
+tests/cases/NAME/, and "gen_cases.py --check" confirms that the committed
+files equal a fresh run. The testbench reads them with $readmemh, using
+paths relative to the repository root. The following table gives the files.
+
+============ =================================================================
+File         Contents
+============ =================================================================
+jobs.hex     four words per job: C, MODE, SHAPE and the number of score tiles
+fill.hex     one line per fill beat: fill_last, then fill_data[255:0]
+expect.hex   one line per output beat: out_last, then out_data[255:0]
+============ =================================================================
+
+The testbench checks that each job's tile count agrees with its SHAPE and
+MODE, and that out_last in expect.hex falls on beat 511 of each tile. A run
+of one score tile uses the first tile of a job with SHAPE 0, whose results
+are those of the job's first tile for any mode.
+
+4 Running
+=========
+
+tb/run.sh builds the testbench with Verilator (--binary --timing) into
+build/tb/ and runs the twelve runs from the repository root, each with
++period_ns=0.8333 appended. Flip-flops and memories start from random
+values, as in the gate-level runs. It prints one line per run and a final
+line "N passed, N failed", and exits non-zero on any failure. The logs are
+kept in build/tb/.
+
+Verilator stops a run at its first $error, so a failing run ends with the
+simulator's own stop message after the "BENCH FAIL" line.
+
+5 Not covered
+=============
+
+The latency of limit L8 starts at an SRAM read, which the ports do not
+show, so the testbench does not measure it. Scan shift is not exercised
+here. Whether a start that meets a reset is taken or aborted depends on the
+clock phases and is accepted either way, as the interface specification,
+section 6, allows.
