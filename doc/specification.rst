@@ -291,7 +291,7 @@ Every tile input is registered at the tile edge, and every output is driven
 from a register. The tile latency is the number of cycles from the cycle in
 which a half-1 beat is on the tile's input pins to the cycle in which its
 res_valid is high, with hold low throughout. It is TILE_LATENCY in the RTL
-package (abt_pkg) and is 17 cycles. The half-dot path takes half 0 and
+package (abt_pkg) and is 19 cycles. The half-dot path takes half 0 and
 half 1 in consecutive cycles, holds h0 for one cycle and adds the halves.
 The P path starts from the t code of half 1 and runs in parallel.
 
@@ -513,14 +513,14 @@ Cycle      Stage                                     Place
 2          broadcast register loaded with half 0     top, band
 3          half 0 on the tile pins                   tile input
 4          half 1 on the tile pins                   tile input
-5 to 20    half-dot, FP32 adds, BF16 products        tile
-21         res_valid (TILE_LATENCY = 17 after 4)     tile
-22         merge input register                      top, east column
-23         beat of tiles 0 to 7 valid on out_data    top, east column
-24         beat of tiles 8 to 15 valid on out_data   top, east column
+5 to 22    half-dot, FP32 adds, BF16 products        tile
+23         res_valid (TILE_LATENCY = 19 after 4)     tile
+24         merge input register                      top, east column
+25         beat of tiles 0 to 7 valid on out_data    top, east column
+26         beat of tiles 8 to 15 valid on out_data   top, east column
 ========== ========================================= ===================
 
-The latency is 24 cycles against limit L8 (32 cycles). The own
+The latency is 26 cycles against limit L8 (32 cycles). The own
 harness measures it (section 13).
 
 11 Floorplan
