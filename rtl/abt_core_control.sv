@@ -1,0 +1,195 @@
+// ============================================================================
+// abt_core_control.sv
+// Core side of job start and the job's packet list
+// ============================================================================
+
+module abt_core_control
+  import abt_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        test_enable,
+
+  // Ring side
+  input  logic        job_request,
+  input  logic [49:0] job_config,
+  output logic        job_acknowledge,
+  output logic        core_in_reset,
+  output logic        core_busy,
+  output logic        core_framing_error,
+
+  // Fill port
+  input  logic        packet_taken,
+  input  logic        framing_error,
+  output logic        fill_open,
+
+  // Sequencer
+  input  logic        job_finished,
+  output logic        packet_diagonal,
+  output logic        packet_job_last,
+
+  // Tiles
+  output logic [31:0] softcap
+);
+
+  logic       request_synced;
+  logic       request_seen_low;
+  logic       take;
+  logic       config_clk;
+  logic [1:0] mode;
+  logic [7:0] query_tiles_m1;
+  logic [7:0] key_tiles_m1;
+  logic [7:0] query_tile;
+  logic [7:0] key_tile;
+  logic [7:0] key_tile_end;
+  logic       key_tile_wraps;
+  logic       diagonal;
+  logic       job_last;
+  logic       fill_done;
+
+  // --------------------------------------------------------------------------
+  // Request and acknowledge
+  // --------------------------------------------------------------------------
+
+  abt_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_request_sync (
+    .clk      (clk),
+    .reset    (reset),
+    .data_in  (job_request),
+    .data_out (request_synced)
+  );
+
+  // A request that was already high when the core left reset may belong to
+  // a start that the reset cancelled, so it is taken only after a low.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_seen_low <= 1'b0;
+    end else if (!request_synced) begin
+      request_seen_low <= 1'b1;
+    end
+  end
+
+  assign take = request_synced && request_seen_low && !job_acknowledge && !core_busy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      job_acknowledge <= 1'b0;
+    end else if (take) begin
+      job_acknowledge <= 1'b1;
+    end else if (!request_synced) begin
+      job_acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    core_in_reset <= reset;
+  end
+
+  // --------------------------------------------------------------------------
+  // Job configuration
+  // --------------------------------------------------------------------------
+
+  // job_config is stable while the synchronized request is high, so it is
+  // sampled directly on take.
+  abt_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (take | reset),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (reset) begin
+      softcap        <= '0;
+      query_tiles_m1 <= '0;
+      key_tiles_m1   <= '0;
+      mode           <= MODE_NONE;
+    end else begin
+      softcap        <= job_config[49:18];
+      query_tiles_m1 <= job_config[9:2];
+      key_tiles_m1   <= job_config[17:10];
+      mode           <= job_config[1:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Job state
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      core_busy <= 1'b0;
+    end else if (take) begin
+      core_busy <= 1'b1;
+    end else if (job_finished) begin
+      core_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_done <= 1'b0;
+    end else if (take) begin
+      fill_done <= 1'b0;
+    end else if (packet_taken && job_last) begin
+      fill_done <= 1'b1;
+    end
+  end
+
+  assign fill_open = core_busy && !fill_done;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      core_framing_error <= 1'b0;
+    end else if (take) begin
+      core_framing_error <= 1'b0;
+    end else if (framing_error) begin
+      core_framing_error <= 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Packet order
+  // --------------------------------------------------------------------------
+
+  // Query-major order. Causal jobs stop each query row at the diagonal.
+  always_comb begin
+    if (mode == MODE_CAUSAL && query_tile < key_tiles_m1) begin
+      key_tile_end = query_tile;
+    end else begin
+      key_tile_end = key_tiles_m1;
+    end
+  end
+
+  assign key_tile_wraps = key_tile == key_tile_end;
+  assign job_last       = key_tile_wraps && query_tile == query_tiles_m1;
+  assign diagonal       = mode == MODE_DIAGONAL || (mode == MODE_CAUSAL && key_tile == query_tile);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      query_tile <= '0;
+      key_tile   <= '0;
+    end else if (take) begin
+      query_tile <= '0;
+      key_tile   <= '0;
+    end else if (packet_taken && key_tile_wraps) begin
+      query_tile <= query_tile + 8'd1;
+      key_tile   <= '0;
+    end else if (packet_taken) begin
+      key_tile <= key_tile + 8'd1;
+    end
+  end
+
+  // Flags of the packet last taken, read by the sequencer at the swap
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      packet_diagonal <= 1'b0;
+      packet_job_last <= 1'b0;
+    end else if (packet_taken) begin
+      packet_diagonal <= diagonal;
+      packet_job_last <= job_last;
+    end
+  end
+
+endmodule

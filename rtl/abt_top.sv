@@ -1,0 +1,438 @@
+// ============================================================================
+// abt_top.sv
+// Top level of Mosbachite-ABT
+// ============================================================================
+
+module abt_top
+  import abt_pkg::*;
+(
+  // Clocks and resets
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         ring_clk,
+  input  logic         ring_rst_n,
+
+  // Fill stream
+  input  logic         fill_valid,
+  output logic         fill_ready,
+  input  logic [255:0] fill_data,
+  input  logic         fill_last,
+
+  // Output stream
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [255:0] out_data,
+  output logic         out_last,
+
+  // Configuration ring
+  input  logic         ring_in_valid,
+  input  logic [31:0]  ring_in_data,
+  output logic         ring_out_valid,
+  output logic [31:0]  ring_out_data,
+
+  // Scan
+  input  logic         scan_en,
+  input  logic         scan_mode,
+  input  logic [16:0]  scan_in,
+  output logic [16:0]  scan_out
+);
+
+  localparam int ROWS    = 4;
+  localparam int COLUMNS = 4;
+
+  // Core reset and job
+  logic         core_reset;
+  logic         job_request;
+  logic [49:0]  job_config;
+  logic         job_acknowledge;
+  logic         core_in_reset;
+  logic         core_busy;
+  logic         core_framing_error;
+  logic         fill_open;
+  logic         packet_taken;
+  logic         framing_error;
+  logic         packet_diagonal;
+  logic         packet_job_last;
+  logic         job_finished;
+  logic [31:0]  softcap;
+
+  // Buffers
+  logic         back_select;
+  logic         swap;
+  logic         back_full;
+  logic         rows_written;
+
+  // Reads
+  logic         v_read;
+  logic         v_read_half;
+  logic [5:0]   v_read_address;
+  logic         t_read;
+  logic         t_read_half;
+  logic [7:0]   t_read_address;
+  logic         do_read;
+  logic         do_read_pair;
+  logic         do_read_half;
+  logic [5:0]   do_read_address;
+  logic         ld_read;
+  logic [6:0]   ld_read_address;
+
+  // Writes
+  logic         v_write;
+  logic         v_write_half;
+  logic [5:0]   v_write_address;
+  logic [255:0] v_write_data;
+  logic         do_write;
+  logic         do_write_half;
+  logic [5:0]   do_write_address;
+  logic [255:0] do_write_data;
+  logic         t_write;
+  logic [7:0]   t_write_address;
+  logic [63:0]  t_write_data_a;
+  logic [63:0]  t_write_data_b;
+  logic         ld_write;
+  logic [6:0]   ld_write_address;
+  logic [63:0]  ld_write_data;
+
+  // Read data, indexed by {pair, half}
+  logic [3:0][255:0] v_read_data;
+  logic [3:0][63:0]  t_read_data;
+  logic [3:0][255:0] do_read_data;
+  logic [63:0]       ld_read_data;
+
+  // Read tokens
+  logic         v_token_valid;
+  logic         v_token_pair;
+  logic         v_token_half;
+  logic         v_token_first;
+  logic [15:0]  v_token_mask;
+  logic         row_token_valid;
+  logic         row_token_pair;
+  logic [1:0]   row_token_select;
+  logic [3:0]   row_token_tile;
+
+  // Broadcast
+  logic [3:0]        column_v_valid;
+  logic [3:0]        column_v_half;
+  logic [3:0]        column_v_first;
+  logic [3:0][255:0] column_v_data;
+  logic [3:0][1:0]   column_row_select;
+  logic [3:0][255:0] column_row_data;
+  logic [15:0][7:0]  tile_t_data;
+  logic [15:0]       tile_t_mask;
+  logic [15:0]       tile_row_we;
+
+  // Results and output
+  logic              tile_reset_n;
+  logic [15:0]       tile_result_valid;
+  logic [15:0][31:0] tile_result;
+  logic              result_valid;
+  logic              result_skip;
+  logic              result_tile_last;
+  logic              push;
+  logic [255:0]      push_data;
+  logic              push_last;
+  logic              hold_early;
+  logic              hold_late;
+
+  // Tile scan chains, one per column and chain, through rows 0 to 3
+  logic [COLUMNS-1:0][ROWS:0][3:0] chain;
+
+  // --------------------------------------------------------------------------
+  // Reset and configuration ring
+  // --------------------------------------------------------------------------
+
+  abt_reset_sync u_core_reset_sync (
+    .clk           (core_clk),
+    .async_reset_n (core_rst_n),
+    .reset         (core_reset)
+  );
+
+  assign tile_reset_n = !core_reset;
+
+  abt_ring u_ring (
+    .ring_clk           (ring_clk),
+    .ring_rst_n         (ring_rst_n),
+    .test_enable        (scan_en),
+    .ring_in_valid      (ring_in_valid),
+    .ring_in_data       (ring_in_data),
+    .ring_out_valid     (ring_out_valid),
+    .ring_out_data      (ring_out_data),
+    .job_request        (job_request),
+    .job_config         (job_config),
+    .ring_in_reset      (),
+    .job_acknowledge    (job_acknowledge),
+    .core_in_reset      (core_in_reset),
+    .core_busy          (core_busy),
+    .core_framing_error (core_framing_error)
+  );
+
+  abt_core_control u_core_control (
+    .clk                (core_clk),
+    .reset              (core_reset),
+    .test_enable        (scan_en),
+    .job_request        (job_request),
+    .job_config         (job_config),
+    .job_acknowledge    (job_acknowledge),
+    .core_in_reset      (core_in_reset),
+    .core_busy          (core_busy),
+    .core_framing_error (core_framing_error),
+    .packet_taken       (packet_taken),
+    .framing_error      (framing_error),
+    .fill_open          (fill_open),
+    .job_finished       (job_finished),
+    .packet_diagonal    (packet_diagonal),
+    .packet_job_last    (packet_job_last),
+    .softcap            (softcap)
+  );
+
+  // --------------------------------------------------------------------------
+  // Fill port and sequencer
+  // --------------------------------------------------------------------------
+
+  abt_fill_port u_fill_port (
+    .clk              (core_clk),
+    .reset            (core_reset),
+    .test_enable      (scan_en),
+    .fill_valid       (fill_valid),
+    .fill_ready       (fill_ready),
+    .fill_data        (fill_data),
+    .fill_last        (fill_last),
+    .fill_open        (fill_open),
+    .back_select      (back_select),
+    .swap             (swap),
+    .packet_taken     (packet_taken),
+    .framing_error    (framing_error),
+    .rows_written     (rows_written),
+    .back_full        (back_full),
+    .do_read          (do_read),
+    .do_read_pair     (do_read_pair),
+    .do_read_half     (do_read_half),
+    .ld_read          (ld_read),
+    .v_write          (v_write),
+    .v_write_half     (v_write_half),
+    .v_write_address  (v_write_address),
+    .v_write_data     (v_write_data),
+    .do_write         (do_write),
+    .do_write_half    (do_write_half),
+    .do_write_address (do_write_address),
+    .do_write_data    (do_write_data),
+    .t_write          (t_write),
+    .t_write_address  (t_write_address),
+    .t_write_data_a   (t_write_data_a),
+    .t_write_data_b   (t_write_data_b),
+    .ld_write         (ld_write),
+    .ld_write_address (ld_write_address),
+    .ld_write_data    (ld_write_data)
+  );
+
+  abt_sequencer u_sequencer (
+    .clk              (core_clk),
+    .reset            (core_reset),
+    .hold_early       (hold_early),
+    .hold_late        (hold_late),
+    .back_full        (back_full),
+    .rows_written     (rows_written),
+    .packet_diagonal  (packet_diagonal),
+    .packet_job_last  (packet_job_last),
+    .back_select      (back_select),
+    .swap             (swap),
+    .job_finished     (job_finished),
+    .v_read           (v_read),
+    .v_read_half      (v_read_half),
+    .v_read_address   (v_read_address),
+    .t_read           (t_read),
+    .t_read_half      (t_read_half),
+    .t_read_address   (t_read_address),
+    .do_read          (do_read),
+    .do_read_pair     (do_read_pair),
+    .do_read_half     (do_read_half),
+    .do_read_address  (do_read_address),
+    .ld_read          (ld_read),
+    .ld_read_address  (ld_read_address),
+    .v_token_valid    (v_token_valid),
+    .v_token_pair     (v_token_pair),
+    .v_token_half     (v_token_half),
+    .v_token_first    (v_token_first),
+    .v_token_mask     (v_token_mask),
+    .row_token_valid  (row_token_valid),
+    .row_token_pair   (row_token_pair),
+    .row_token_select (row_token_select),
+    .row_token_tile   (row_token_tile),
+    .result_valid     (result_valid),
+    .result_skip      (result_skip),
+    .result_tile_last (result_tile_last)
+  );
+
+  // --------------------------------------------------------------------------
+  // SRAMs
+  // --------------------------------------------------------------------------
+
+  // The sequencer reads V and t only from the live pair and the fill writes
+  // only the back pair. On dO and L/D the fill port holds its write back
+  // while a read is on the same macro, so no macro sees both at once.
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      localparam int   MACRO  = 2 * pair + half;
+      localparam logic HALF_B = half;
+
+      logic v_read_here;
+      logic v_write_here;
+      logic t_read_here;
+      logic t_write_here;
+      logic do_read_here;
+      logic do_write_here;
+
+      assign v_read_here   = v_read && back_select != pair && v_read_half == half;
+      assign v_write_here  = v_write && back_select == pair && v_write_half == half;
+      assign t_read_here   = t_read && back_select != pair && t_read_half == half;
+      assign t_write_here  = t_write && back_select == pair;
+      assign do_read_here  = do_read && do_read_pair == pair && do_read_half == half;
+      assign do_write_here = do_write && back_select == pair && do_write_half == half;
+
+      abt_sram_64x256 u_v_sram (
+        .clk          (core_clk),
+        .chip_enable  (v_read_here || v_write_here),
+        .write_enable (v_write_here),
+        .address      (v_read_here ? v_read_address : v_write_address),
+        .write_data   (v_write_data),
+        .read_data    (v_read_data[MACRO])
+      );
+
+      abt_sram_256x64 u_t_sram (
+        .clk          (core_clk),
+        .chip_enable  (t_read_here || t_write_here),
+        .write_enable (t_write_here),
+        .address      (t_read_here ? t_read_address : t_write_address),
+        .write_data   (HALF_B ? t_write_data_b : t_write_data_a),
+        .read_data    (t_read_data[MACRO])
+      );
+
+      abt_sram_64x256 u_do_sram (
+        .clk          (core_clk),
+        .chip_enable  (do_read_here || do_write_here),
+        .write_enable (do_write_here),
+        .address      (do_read_here ? do_read_address : do_write_address),
+        .write_data   (do_write_data),
+        .read_data    (do_read_data[MACRO])
+      );
+    end
+  end
+
+  abt_sram_128x64 u_ld_sram (
+    .clk          (core_clk),
+    .chip_enable  (ld_read || ld_write),
+    .write_enable (ld_write),
+    .address      (ld_read ? ld_read_address : ld_write_address),
+    .write_data   (ld_write_data),
+    .read_data    (ld_read_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Broadcast and tiles
+  // --------------------------------------------------------------------------
+
+  abt_broadcast u_broadcast (
+    .clk               (core_clk),
+    .reset             (core_reset),
+    .test_enable       (scan_en),
+    .hold_late         (hold_late),
+    .v_token_valid     (v_token_valid),
+    .v_token_pair      (v_token_pair),
+    .v_token_half      (v_token_half),
+    .v_token_first     (v_token_first),
+    .v_token_mask      (v_token_mask),
+    .row_token_valid   (row_token_valid),
+    .row_token_pair    (row_token_pair),
+    .row_token_select  (row_token_select),
+    .row_token_tile    (row_token_tile),
+    .v_read_data       (v_read_data),
+    .t_read_data       (t_read_data),
+    .do_read_data      (do_read_data),
+    .ld_read_data      (ld_read_data),
+    .column_v_valid    (column_v_valid),
+    .column_v_half     (column_v_half),
+    .column_v_first    (column_v_first),
+    .column_v_data     (column_v_data),
+    .column_row_select (column_row_select),
+    .column_row_data   (column_row_data),
+    .tile_t_data       (tile_t_data),
+    .tile_t_mask       (tile_t_mask),
+    .tile_row_we       (tile_row_we)
+  );
+
+  // Tile i sits in row i / 4 and column i % 4 and holds query rows 16q + i
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+      localparam int TILE = COLUMNS * row + column;
+
+      abt_tile u_tile (
+        .core_clk   (core_clk),
+        .core_rst_n (tile_reset_n),
+        .active     (core_busy),
+        .hold       (hold_early),
+        .v_valid    (column_v_valid[column]),
+        .v_half     (column_v_half[column]),
+        .v_first    (column_v_first[column]),
+        .v_data     (column_v_data[column]),
+        .t_data     (tile_t_data[TILE]),
+        .t_mask     (tile_t_mask[TILE]),
+        .row_we     (tile_row_we[TILE]),
+        .row_sel    (column_row_select[column]),
+        .row_data   (column_row_data[column]),
+        .cfg_c      (softcap),
+        .res_valid  (tile_result_valid[TILE]),
+        .res_data   (tile_result[TILE]),
+        .scan_en    (scan_en),
+        .scan_in    (chain[column][row]),
+        .scan_out   (chain[column][row+1])
+      );
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Merge and output
+  // --------------------------------------------------------------------------
+
+  abt_merge u_merge (
+    .clk              (core_clk),
+    .reset            (core_reset),
+    .test_enable      (scan_en),
+    .hold_late        (hold_late),
+    .result_valid     (result_valid),
+    .result_skip      (result_skip),
+    .result_tile_last (result_tile_last),
+    .tile_result      (tile_result),
+    .push             (push),
+    .push_data        (push_data),
+    .push_last        (push_last)
+  );
+
+  abt_output_fifo u_output_fifo (
+    .clk          (core_clk),
+    .reset        (core_reset),
+    .test_enable  (scan_en),
+    .push         (push),
+    .push_data    (push_data),
+    .push_last    (push_last),
+    .out_valid    (out_valid),
+    .out_ready    (out_ready),
+    .out_data     (out_data),
+    .out_last     (out_last),
+    .hold_early   (hold_early),
+    .hold_late    (hold_late)
+  );
+
+  // --------------------------------------------------------------------------
+  // Scan
+  // --------------------------------------------------------------------------
+
+  // Chain 4k + m runs down tile column k on tile chain m. Chain 16 belongs
+  // to the ring domain and is stitched with the top's own flip-flops later.
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_chain
+    assign chain[column][0]              = scan_in[4*column+3:4*column];
+    assign scan_out[4*column+3:4*column] = chain[column][ROWS];
+  end
+
+  assign scan_out[16] = 1'b0;
+
+endmodule
