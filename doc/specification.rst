@@ -263,8 +263,8 @@ The L/D macro serves both buffers, one half each. Its fill writes therefore
 compete with the live reads, and reads always win (section 6.4).
 
 No logic relies on rd_out while ce_in is low, and the project's SRAM models
-drive unknown data then. Every macro's read data enters a two-entry capture
-buffer that hold never freezes (section 7.2).
+drive unknown data then (and after a write). Every read path has a capture
+register that hold never freezes (section 7.2).
 
 5 Tile
 ======
@@ -330,8 +330,11 @@ on the same edge.
 6.1 Score tile schedule
 -----------------------
 
-A score tile starts when its fill packet is complete, its pass-0 row
-preload is done and the previous score tile has issued its last slot. It
+A score tile starts when its fill packet is complete (all 400 beats written
+into the macros), its pass-0 row preload is done and the previous score
+tile has issued its last slot. For back-to-back score tiles without a gap,
+the last beat of the next packet must be accepted at least 5 cycles before
+the current score tile's last half-1 read. It
 then issues 256 slots without a gap while hold is low. In the first cycle of
 slot (q, j) the sequencer reads V macro A and t macro A at j and 64q + j,
 in the second cycle V macro B and t macro B, from the live pair. The
@@ -355,7 +358,8 @@ During pass q (q = 0 to 2) the sequencer loads the rows of pass q + 1 from
 the live dO pair and L/D half into every tile's back row buffer. During
 pass 3 it loads pass 0 of the next score tile from the back pair, once the
 fill has written that packet's dO rows 0 to 15 and L/D rows 0 to 15 (group
-31 and L/D beat 3, beat 99 of the packet). Each tile takes three writes
+31 and L/D beat 3, beat 99 of the packet). When the sequencer is idle, it
+loads pass 0 from the back pair as soon as beat 99 is written. Each tile takes three writes
 (row_sel 0: dO half 0, 1: dO half 1, 2: {L, D} in row_data bits 63 to 0), so
 a preload takes 48 cycles. A preload starts no earlier than slot 16 of a
 pass, by which time the pass before it has left every tile's pipeline.
@@ -402,8 +406,12 @@ The tiles' own registered hold equals hold_late. At most three beats enter
 the FIFO after the occupancy reaches four, so it never holds more than
 seven.
 
-The capture buffers take the read data of a read issued in the last cycle
+The capture registers take the read data of a read issued in the last cycle
 before hold_early rose, and give it to the datapath when hold_late falls.
+One entry per read path is enough, because a read is issued only while
+hold_early is low, so hold_late is low in the next cycle and the entry is
+always taken before the next read lands. The plan's two entries per macro
+would add about 4,000 flip-flops for no function.
 
 8 Configuration ring and jobs
 =============================
@@ -484,8 +492,10 @@ and the fourth edge is the first that takes a word, so a ring master must
 wait four ring_clk periods.
 
 No port accepts a transfer while the logic behind it is in reset:
-fill_ready and out_valid are low during a core reset and in the first cycle
-after it, and ring_out_valid is low and ring input is ignored during a ring
+fill_ready and out_valid fall at the fourth core_clk edge after core_rst_n
+falls (two synchronizer flops, the distribution register, the port
+register), and stay low during a core reset and in the first cycle after
+it, and ring_out_valid is low and ring input is ignored during a ring
 reset.
 
 The following table gives the modes.

@@ -15,7 +15,7 @@ package abt_pkg;
   localparam int OUTPUT_BEATS       = 512;
 
   // Tile timing
-  localparam int TILE_LATENCY       = 17;
+  localparam int TILE_LATENCY       = 19;
 
   // Row buffer selects
   localparam logic [1:0] ROW_DO_HALF0 = 2'd0;
