@@ -310,14 +310,23 @@ res_valid high for a tagged slot.
 A root clock gate, enabled by active or reset, stops the whole tile between
 jobs. Below it, one level of stage clock gates serves the pipeline
 registers, each enabled by (stage valid and not hold) or reset. Row buffer
-halves have their own gates, enabled by their write. The valid, zero-tag
-and hold registers sit behind the root gate only. No register has more than
+halves have their own gates, enabled by their write. The valid and zero-tag
+registers sit behind the root gate only. The reset, active and hold
+registers are on the ungated clock, because a hold register behind the root
+gate would keep a stale value while active is low and the tile would take
+its first beat out of step with the top. No register has more than
 two gates between it and the tile's clock pin. All gates are the ASAP7
 integrated clock gate behind the wrapper abt_clock_gate, with scan_en on the
 test enable.
 
 5.5 Hold
 --------
+
+active must be high at least one cycle before the first v_valid or row_we
+of a job, and may fall only after the job's last result has left the tile
+(TILE_LATENCY + 1 cycles after the last half-1 beat). A masked half-0 beat
+with v_first still swaps the row buffers. cfg_c must be static during a
+job, because the tile takes it with each unmasked t code.
 
 The tile registers its hold pin. When that register is high, no pipeline or
 sideband register changes at the next edge. The top drives the hold pin one
@@ -478,7 +487,8 @@ response, counted in the slower clock.
 ============ ============================================== ========================
 Reset        Clears                                         Minimum low time
 ============ ============================================== ========================
-core_rst_n   job, sequencer, buffers (contents kept),       32 core_clk periods and
+core_rst_n   job, sequencer, buffer states (SRAM contents kept, tile row
+             buffers overwritten, so a preload follows every reset),       32 core_clk periods and
              fill port, tiles, merge, output FIFO,          4 ring_clk periods
              framing error, acknowledge
 ring_rst_n   ring registers, request, pending, sticky bits  8 ring_clk periods and
