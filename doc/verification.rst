@@ -145,14 +145,15 @@ above 512 cycles (limit L1).
 2.2 Late fill
 -------------
 
-In the fill run, the packet of tile n + 1 is offered from 48 cycles after
-tile n issues its first slot. That cycle is found from the tile's first
-output beat, which leaves 23 cycles after its first V read (block
-specification, section 10). At one beat per cycle the last beat then
-arrives 448 cycles into tile n. This leaves 64 cycles for fill_ready stalls,
-of which the row preload of the next tile can cause at most 48 (32 dO reads
-and 16 L/D reads on the macros being filled), and for the packet to become
-complete before tile n issues its last slot.
+The block specification, section 6.1, requires the last beat of the next
+packet to be accepted at least 5 cycles before the current score tile's
+last half-1 read, which is in cycle 511 of the tile. In the fill run the
+packet of tile n + 1 is therefore offered from cycle 107 of tile n, so that
+at one beat per cycle its last beat is accepted in cycle 506. Cycle 0 is
+found from the tile's first output beat, which is valid in cycle 25
+(block specification, section 10). The run fails if fill_ready holds the
+last beat past cycle 506, or if the interval to tile n + 1 exceeds 512
+cycles.
 
 2.3 Start transfers under reset
 -------------------------------
@@ -200,7 +201,41 @@ kept in build/tb/.
 Verilator stops a run at its first $error, so a failing run ends with the
 simulator's own stop message after the "BENCH FAIL" line.
 
-5 Not covered
+5 Results
+=========
+
+The following table gives the result of tb/run.sh on the current RTL, with
+the simulator's run time for each run.
+
+=========================== ====== ========= =========================================
+Run                         Result Time (s)  Figures
+=========================== ====== ========= =========================================
+test=workload               pass   2.6       score_tile_cycles 512, 8704 beats
+test=partial                pass   1.2       interval 512, 8704 beats
+test=idle                   pass   0.3       3000 idle cycles
+test=stalls,seed=1          pass   0.4       89 stalls, 1536 beats
+test=fill                   fail   0.9       interval 514 at tile 3
+test=twojobs                pass   0.5       2560 beats
+test=resets,seed=3          pass   1.2       4 jobs, 3980 beats
+test=ring_reset_cycles      pass   2.6       16 probes, 8192 beats
+test=special                pass   0.3       1024 beats
+test=framing                pass   0.7       1536 beats twice
+test=expspread              pass   0.4       1024 beats
+test=stalls,seed=2          pass   0.7       179 stalls, 3072 beats
+=========================== ====== ========= =========================================
+
+The twelve runs take 12.1 s together. The fill run fails with the last
+beat of packet 3 accepted in cycle 506 of tile 2, where tile 3 follows 514
+cycles after tile 2. With the last beat in cycle 504 the interval is 512,
+and in cycle 505 it is 513. The RTL therefore needs the packet two cycles
+earlier than section 6.1 states, unless its output latency is two cycles
+longer than section 10 states, which the ports cannot tell apart.
+
+The other runs also pass at core_clk periods of 0.9, 1.0, 1.3 and 2.0 ns,
+with seeds 3 to 8 for the stall run and 1 to 6 for the reset runs, and in
+a build without random initial values.
+
+6 Not covered
 =============
 
 The latency of limit L8 starts at an SRAM read, which the ports do not
