@@ -196,7 +196,9 @@ Ring write during a running job      Changes the register only. The running job 
                                      taken start keep their configuration. A pending
                                      start keeps its holding register.
 Second start while pending           Dropped, STATUS.start_lost is set.
-Start while the core is in reset     Cancelled at once, STATUS.aborted is set.
+Start while the core is in reset     Cancelled at once, STATUS.aborted is set, even
+                                     while pending is set. STATUS.start_lost is then
+                                     not set.
 Sticky event and its W1C clear in    The event wins, the bit stays set.
 one cycle
 Core reset during a ring-to-core     The pending start is cancelled and STATUS.aborted
