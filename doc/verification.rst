@@ -123,8 +123,12 @@ Plusargs                    Case      Checks                                    
                                       minimum length, access in the first cycle after
 +test=ring_reset_cycles     small     core reset and ring reset starting in each of the      R5
                                       first eight ring_clk cycles of a start transfer,
-                                      start taken at most once, a following job correct
-+test=special               special   special values, full rate                              R4
+                                      start taken at most once, a following job correct,
+                                      a start in each of the first seven ring_clk cycles
+                                      of a core reset that cancels a pending start
++test=special               special,  special values, full rate, then every job of cvalues   R4
+                            cvalues,  and the job of corners
+                            corners
 +test=framing               small     early fill_last in packet 0 and a missing one on beat
                                       399 of packet 1, STATUS.framing set and cleared by
                                       the next start, output unchanged
@@ -167,6 +171,30 @@ runs and gives the expected beats, or is lost with STATUS clear, in which
 case it is started again. Either way a job then runs to the end and is
 compared in full.
 
+The run then checks a start that meets a core reset while an earlier start
+is pending (interface specification, section 6). Each probe starts a job
+that is given no fill, so the core stays busy, and writes a second start,
+which waits with STATUS.pending set. The probe aligns to a ring_clk edge,
+holds core_rst_n low for 80 core_clk cycles from the next core_clk edge,
+and writes a third start whose data word is sampled offset + 2 ring_clk
+edges after the aligning edge, for offsets 0 to 6. A twin probe reads
+STATUS at the same point instead, and shows the pending and core_reset
+bits that the third start meets. The core reset reaches the ring side in
+the same ring_clk cycle in both probes, so the outcome is checked exactly,
+as the following table gives.
+
+============================== ============================================
+STATUS seen by the twin read   STATUS after the core reset
+============================== ============================================
+pending 1, core_reset 0        aborted 1, start_lost 1
+pending 1, core_reset 1        aborted 1, start_lost 0
+pending 0, core_reset 1        aborted 1, start_lost 0
+============================== ============================================
+
+The run fails if every offset or none meets the core reset. At 0.8333 ns
+offset 0 meets pending alone, offset 1 meets both bits, and offsets 2 to 6
+meet core_reset alone. A job of one score tile then runs and is compared.
+
 3 Vectors
 =========
 
@@ -182,6 +210,43 @@ jobs.hex     four words per job: C, MODE, SHAPE and the number of score tiles
 fill.hex     one line per fill beat: fill_last, then fill_data[255:0]
 expect.hex   one line per output beat: out_last, then out_data[255:0]
 ============ =================================================================
+
+Most cases are random jobs with realistic row statistics. The cases in the
+following table are built for particular paths.
+
+=========== ====== ===================================================================
+Case        Tiles  Contents
+=========== ====== ===================================================================
+special     2      FP8 infinities, NaN, zeros and subnormals, special L and D
+expspread   2      c·t − L over the exp range and at its overflow and flush edges
+cvalues     11     one job per c: 0.05, 3.0, 700, 1.5e-3, 2.0e5, 0.99999994, −2.5,
+                   +0, the subnormal 0x00000123, +infinity and NaN
+corners     3      c = 1.0, exp on BF16 rounding points, emax sweep, infinite halves
+=========== ====== ===================================================================
+
+The normal c values of cvalues have exponent fields from 117 to 144, which
+between them set and clear each of the eight bits.
+
+The three tiles of corners take L and the t codes from a search over the
+exp path. With c = 1.0 and L a multiple of 2^-16 below 5 in size, u is
+exact and U = 512·k − 2^16·L. Each row gets the L that puts the most t codes
+on fractions f where leaving out one partial-product row of r·r moves the
+BF16 value of P. For the row of weight 2^5 there are 20 such fractions, and
+each tile meets 14 or 15 of them.
+
+In tile 0 of corners, every key has one V exponent e = 1 + (j / 2) mod 15
+and uses one half, half 0 for even keys and half 1 for odd keys. Lanes 0
+and 1 carry equal products of opposite signs at emax = Ea + e, where Ea is
+1, 16 or 30 in passes 0 to 2. Lane 1 + e carries a product of 5 or 7 at
+emax − 19, or at 2 where emax is below 21, and D is 0. A larger emax than
+the true one drops low bits of that product, which changes dS. Every tile
+meets every emax from 2 to 45 in both halves.
+
+In tile 1 of corners, rows of passes 0 and 1 hold one infinite dO element
+in half 0 and rows of passes 2 and 3 in half 1, and the other dO elements
+are positive. The V elements of one key and half share one sign, so every
+row meets keys where the finite half has the opposite sign of the infinite
+one. Tile 2 has random dO and V.
 
 The testbench checks that each job's tile count agrees with its SHAPE and
 MODE, and that out_last in expect.hex falls on beat 511 of each tile. A run
@@ -204,38 +269,82 @@ simulator's own stop message after the "BENCH FAIL" line.
 5 Results
 =========
 
-The following table gives the result of tb/run.sh on the current RTL, with
-the simulator's run time for each run.
+The following table gives the result of the twelve runs on the current RTL
+(tb/run.sh, built with Verilator into a scratch folder), with the
+simulator's run time for each run.
 
 =========================== ====== ========= =========================================
 Run                         Result Time (s)  Figures
 =========================== ====== ========= =========================================
-test=workload               pass   2.6       score_tile_cycles 512, 8704 beats
-test=partial                pass   1.2       interval 512, 8704 beats
-test=idle                   pass   0.3       3000 idle cycles
-test=stalls,seed=1          pass   0.4       89 stalls, 1536 beats
-test=fill                   fail   0.9       interval 514 at tile 3
+test=workload               pass   1.6       score_tile_cycles 512, 8704 beats
+test=partial                pass   1.2       8704 beats
+test=idle                   pass   0.3       3435 cycles, no output
+test=stalls,seed=1          pass   0.4       87 stalls, 1536 beats
+test=fill                   pass   0.7       3072 beats
 test=twojobs                pass   0.5       2560 beats
-test=resets,seed=3          pass   1.2       4 jobs, 3980 beats
-test=ring_reset_cycles      pass   2.6       16 probes, 8192 beats
-test=special                pass   0.3       1024 beats
-test=framing                pass   0.7       1536 beats twice
-test=expspread              pass   0.4       1024 beats
+test=resets,seed=3          pass   1.0       3980 beats
+test=ring_reset_cycles      pass   3.0       8704 beats, 14 start probes in reset
+test=special                pass   2.5       16 tiles in 13 jobs, 8192 beats
+test=framing                pass   0.6       3072 beats
+test=expspread              pass   0.3       1024 beats
 test=stalls,seed=2          pass   0.7       179 stalls, 3072 beats
 =========================== ====== ========= =========================================
 
-The twelve runs take 12.1 s together. The fill run fails with the last
-beat of packet 3 accepted in cycle 506 of tile 2, where tile 3 follows 514
-cycles after tile 2. With the last beat in cycle 504 the interval is 512,
-and in cycle 505 it is 513. The RTL therefore needs the packet two cycles
-earlier than section 6.1 states, unless its output latency is two cycles
-longer than section 10 states, which the ports cannot tell apart.
+The twelve runs take 13.0 s together, against 12.4 s before cvalues,
+corners and the start probes were added.
 
-The other runs also pass at core_clk periods of 0.9, 1.0, 1.3 and 2.0 ns,
-with seeds 3 to 8 for the stall run and 1 to 6 for the reset runs, and in
-a build without random initial values.
+6 Mutants
+=========
 
-6 Not covered
+The mutant check of the sign-off tool draws 30 mutants over all modules and
+20 in control logic, and runs the twelve runs against each. It was run with
+the following command.
+
+    signoff run signoff/abt_top.toml --only mutants --out build/survivors/mutants -j 4
+
+The following table gives its result before and after the cases cvalues and
+corners and the start probes were added.
+
+=============== ============= ============= =====
+Draw            Before        After         Bar
+=============== ============= ============= =====
+all modules     25 of 30      29 of 30      26
+control logic   18 of 20      18 of 20      14
+=============== ============= ============= =====
+
+The run took 716 s. The five survivors of the earlier run are caught by the
+runs in the following table. Each was also built by hand into a copy of
+the RTL, in the tile that the draw chose, and tb/run.sh failed on it in
+that run alone.
+
+==================================================== ==================== ==========================
+Mutant                                               Caught by            First failure on the copy
+==================================================== ==================== ==========================
+abt_exp, row 5 of r·r left out (tile 1)              special (corners)    P 3e70 for 3e71, row 1
+abt_scale_t, bit 3 of the c exponent stuck at 0      special (cvalues)    c = 0.05, row 15
+(tile 15)
+abt_fp32_add of dP, infinity sign always from h1     special (corners)    dS +inf for −inf, row 2
+(tile 2)
+abt_job_request, start_lost without the core reset   ring_reset_cycles    STATUS 0c for 08 at
+term                                                                      offset 1
+abt_halfdot_leading_one, emax bit 0 set for 36 to    special (corners)    emax 36, row 36
+39 (tile 4)
+==================================================== ==================== ==========================
+
+Three mutants survive. In the draw over all modules, one Kogge-Stone
+propagate bit of the upper carry-select half of S − 1 is stuck at 0 in
+tile 7 (abt_halfdot_adder, u_high_plain of g_sum[1], bit 12 at level 0).
+S − 1 is used only for a negative sum, and its upper half carries past
+bit 12 (bit 28 of S) only when |S| is 2^28 or more, which needs most of
+the 32 lanes of a half near the largest product at one exponent. No case
+has such sums yet. The two control survivors are the reset value of the
+tile's hold register and the enable of the first stage of abt_one_minus_t2
+stuck at 1. The wrong reset value holds the tile only in the first cycle
+after its reset, when no tile input can be valid yet, and the stuck enable
+loads the weight register in cycles whose result is never used. No test was
+found that shows either of them at the ports.
+
+7 Not covered
 =============
 
 The latency of limit L8 starts at an SRAM read, which the ports do not

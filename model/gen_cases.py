@@ -12,6 +12,7 @@ import sys
 import tempfile
 from pathlib import Path
 
+import abt_arith
 import abt_model as model
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -206,6 +207,216 @@ def expspread_job():
 
 
 # ----------------------------------------------------------------------------
+# Softcap values
+# ----------------------------------------------------------------------------
+
+# Exponent fields 117 to 144 between them set and clear every bit
+C_NORMAL = [0.05, 3.0, 700.0, 1.5e-3, 2.0e5, 0.99999994, -2.5]
+C_SPECIAL = [0x00000000, 0x00000123, 0x7F800000, 0x7FC00000]
+
+
+def special_c_job(seed, c):
+    rng = random.Random(seed)
+    do = matrix(lambda r, j: random_e5m2(rng))
+    v = matrix(lambda r, j: random_e4m3(rng))
+    t = matrix(lambda r, j: t_code(rng, 0.5))
+    L = [fp32_short(rng.uniform(-3.0, 3.0)) for _ in range(64)]
+    D = [fp32_short(rng.gauss(0.0, 2.0)) for _ in range(64)]
+    return model.Job(c, model.MODE_NONE, 1, 1, [model.ScoreTile(do, v, t, L, D)])
+
+
+def cvalues_jobs():
+    jobs = [realistic_job(60 + n, value, model.MODE_NONE, 1, 1) for n, value in enumerate(C_NORMAL)]
+    jobs += [special_c_job(70 + n, c) for n, c in enumerate(C_SPECIAL)]
+    return jobs
+
+
+# ----------------------------------------------------------------------------
+# Rounding points of exp
+# ----------------------------------------------------------------------------
+
+BF16_DROPPED = 15
+
+
+def exp_significand_without_row(f, row):
+    """Significand with one partial-product row of r * r left out."""
+    index = f >> 12
+    offset = f & 4095
+    a0, a1, a2 = abt_arith.EXP2_TABLE[index]
+    square = (offset * offset - ((offset << row) if offset >> row & 1 else 0)) >> 12
+    return a0 + ((a1 * offset) >> 12) + ((a2 * square) >> 12)
+
+
+def bf16_significand(m):
+    return abt_arith.pack(abt_arith.BF16, 0, m, -22)
+
+
+def exp_rounding_points(rows):
+    """Fractions f whose BF16 result changes when one of the given rows of r * r is dropped."""
+    points = []
+    for f in range(1 << 16):
+        exact = bf16_significand(abt_arith.exp_significand(f))
+        if any(bf16_significand(exp_significand_without_row(f, row)) != exact for row in rows):
+            points.append(f)
+    return points
+
+
+def exp_fraction(code, l_fixed):
+    """f of exp(code / 128 - L) for c = 1 and L = l_fixed / 2^16, both exact in FP32."""
+    y = ((512 * code - l_fixed) * abt_arith.LOG2E_Q16) >> 16
+    return y & 0xFFFF
+
+
+def fixed_inputs(f):
+    """Every U within +-2^19 whose fraction of U * log2(e) is f."""
+    found = []
+    for n in range(-12, 12):
+        y = (n << 16) + f
+        low = -((-y << 16) // abt_arith.LOG2E_Q16)
+        for fixed in (low - 1, low, low + 1):
+            if (fixed * abt_arith.LOG2E_Q16) >> 16 == y:
+                found.append(fixed)
+    return sorted(set(found))
+
+
+def rounding_row(rng, targets, points, seen):
+    """L of one row and t codes that put exp on the targets, unseen targets first."""
+    fresh_targets = sorted(set(targets) - seen) or targets
+    best = None
+    for _ in range(40):
+        fixed = rng.choice(fixed_inputs(rng.choice(fresh_targets)))
+        code = rng.randrange(-127, 128)
+        l_fixed = 512 * code - fixed
+        if abs(l_fixed) > 5 << 16:
+            continue
+        fractions = {code: exp_fraction(code, l_fixed) for code in range(-127, 128)}
+        hits = [code for code, f in fractions.items() if f in targets]
+        near = [code for code, f in fractions.items() if f in points and code not in hits]
+        score = (len({fractions[code] for code in hits} - seen), len(hits), len(near))
+        if best is None or score > best[0]:
+            best = (score, l_fixed, hits, near, fractions)
+    _, l_fixed, hits, near, fractions = best
+    seen.update(fractions[code] for code in hits)
+
+    # Keys take the target codes twice each, then codes near other rounding points
+    rng.shuffle(near)
+    codes = (hits + hits + near)[:64]
+    while len(codes) < 64:
+        codes.append(rng.randrange(-127, 128))
+    rng.shuffle(codes)
+    return fp32(l_fixed / 65536.0), [code & 0xFF for code in codes]
+
+
+def rounding_rows(rng, targets, points, seen_by_tile):
+    L = []
+    t = []
+    for row in range(64):
+        l_bits, keys = rounding_row(rng, targets, points, seen_by_tile[row % 16])
+        L.append(l_bits)
+        t.append(keys)
+    return L, t
+
+
+# ----------------------------------------------------------------------------
+# Largest product exponent
+# ----------------------------------------------------------------------------
+
+# Each pass gives the cancelling lanes one dO exponent, and the key's V
+# exponent e (1 to 15) adds to it, so emax = Ea + e runs over 2 to 45 in
+# every tile. Lane 1 + e carries a product of 5 or 7 at emax - 19 (or at 2),
+# so that a larger emax drops its low bits.
+EMAX_DO_FIELDS = (1, 16, 30)
+
+
+def key_exponent(key):
+    return 1 + (key // 2) % 15
+
+
+def emax_do(rng):
+    do = []
+    for row in range(64):
+        q, tile = divmod(row, 16)
+        field = EMAX_DO_FIELDS[q] if q < 3 else 2 + (5 * tile) % 28
+        values = [0] * 64
+        for half in range(2):
+            base = 32 * half
+            high = field << 2 | rng.getrandbits(2)
+            values[base] = high
+            values[base + 1] = high
+            for e in range(1, 16):
+                low_field = max(1, field + e - 20)
+                values[base + 1 + e] = (row + e + half) % 2 << 7 | low_field << 2 | rng.choice([1, 3])
+            for lane in range(17, 32):
+                values[base + lane] = rng.getrandbits(1) << 7 | rng.randrange(8, 20) << 2 | rng.getrandbits(2)
+        do.append(values)
+    return do
+
+
+def emax_v(rng):
+    v = []
+    for key in range(64):
+        e = key_exponent(key)
+        half = key % 2
+        values = [0] * 64
+        base = 32 * half
+        high = e << 3 | rng.randrange(7 if e == 15 else 8)
+        values[base] = high
+        values[base + 1] = 0x80 | high
+        values[base + 1 + e] = 0x01
+        v.append(values)
+    return v
+
+
+# ----------------------------------------------------------------------------
+# Infinite half-dots
+# ----------------------------------------------------------------------------
+
+# Rows of passes 0 and 1 hold an infinity in half 0, rows of passes 2 and 3
+# in half 1. Every V half has one sign per key, so that the finite half has
+# the opposite sign of the infinite one for a quarter of the keys or more.
+def infinity_do(rng):
+    do = []
+    for row in range(64):
+        q, tile = divmod(row, 16)
+        infinite_half = q // 2
+        values = [rng.randrange(11, 18) << 2 | rng.getrandbits(2) for _ in range(64)]
+        lane = (5 * tile + 3 * q) % 32
+        values[32 * infinite_half + lane] = 0xFC if (q + tile) % 2 else 0x7C
+        do.append(values)
+    return do
+
+
+def infinity_v(rng):
+    v = []
+    for key in range(64):
+        signs = (key % 2, key // 2 % 2)
+        v.append([signs[element // 32] << 7 | rng.randrange(4, 10) << 3 | rng.getrandbits(3)
+                  for element in range(64)])
+    return v
+
+
+def corners_job():
+    rng = random.Random(81)
+    targets = exp_rounding_points([5])
+    points = set(exp_rounding_points(range(12)))
+    seen_by_tile = [set() for _ in range(16)]
+    tiles = []
+
+    L, t = rounding_rows(rng, targets, points, seen_by_tile)
+    tiles.append(model.ScoreTile(emax_do(rng), emax_v(rng), t, L, [0] * 64))
+
+    L, t = rounding_rows(rng, targets, points, seen_by_tile)
+    D = [fp32_short(rng.gauss(0.0, 4.0)) for _ in range(64)]
+    tiles.append(model.ScoreTile(infinity_do(rng), infinity_v(rng), t, L, D))
+
+    L, t = rounding_rows(rng, targets, points, seen_by_tile)
+    D = [fp32_short(rng.gauss(0.0, 2.0)) for _ in range(64)]
+    tiles.append(model.ScoreTile(matrix(lambda r, j: random_e5m2(rng)), matrix(lambda r, j: random_e4m3(rng)),
+                                 t, L, D))
+    return model.Job(fp32(1.0), model.MODE_NONE, 1, len(tiles), tiles)
+
+
+# ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
@@ -219,6 +430,8 @@ def cases():
                     realistic_job(6, 12.5, model.MODE_CAUSAL, 2, 2)],
         "special": [special_job()],
         "expspread": [expspread_job()],
+        "cvalues": cvalues_jobs(),
+        "corners": [corners_job()],
     }
 
 

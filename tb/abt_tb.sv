@@ -10,7 +10,7 @@ module abt_tb;
   localparam int MAX_TILES    = 32;
   localparam int PACKET_BEATS = 400;
   localparam int TILE_BEATS   = 512;
-  localparam int MAX_JOBS     = 8;
+  localparam int MAX_JOBS     = 16;
   localparam int FIRST_BEAT_CYCLE = 25;
   localparam int FILL_DEADLINE    = 506;
 
@@ -696,7 +696,80 @@ module abt_tb;
       wait_job_done();
       expect_status(STATUS_PENDING | STATUS_BUSY, 32'h0, "job after ring reset finished");
     end
+
+    run_start_in_core_reset();
+    start_job(0, 1'b1);
+    wait_job_done();
     drain_and_pass();
+  endtask
+
+  // One probe: the core runs a job that gets no fill, a second start waits,
+  // and a core reset begins. Offset ring_clk cycles later a third start is
+  // written, or STATUS is read to see what that start would meet.
+  task automatic start_in_core_reset(input int offset, input bit read_only, output logic [31:0] seen);
+    u_ring.write_register(ADDRESS_CONTROL, 32'h1);
+    expect_status(STATUS_PENDING | STATUS_BUSY, STATUS_BUSY, "job without fill taken");
+    u_ring.write_register(ADDRESS_CONTROL, 32'h1);
+    expect_status_now(STATUS_PENDING | STATUS_BUSY, STATUS_PENDING | STATUS_BUSY, "second start pending");
+    u_ring.write_register(ADDRESS_STATUS, STATUS_ABORTED | STATUS_START_LOST);
+
+    // The core reset pin falls within one core_clk period of the aligning
+    // ring_clk edge, so its synchronized copy lands in the same ring_clk
+    // cycle in every probe of one offset. The reset is held for 80 cycles so
+    // that the last offset still meets it.
+    seen = '0;
+    u_ring.random_gaps = 1'b0;
+    @(posedge ring_clk);
+    fork
+      core_reset(80.0 * core_period);
+      begin
+        repeat (offset)
+          @(posedge ring_clk);
+        if (read_only)
+          u_ring.read_register(ADDRESS_STATUS, seen);
+        else
+          u_ring.write_register(ADDRESS_CONTROL, 32'h1);
+      end
+    join
+    u_ring.random_gaps = 1'b1;
+    wait_core_released();
+    expect_status(STATUS_PENDING | STATUS_BUSY | STATUS_CORE_RESET, 32'h0, "core reset ended");
+  endtask
+
+  // A start that meets the synchronized core reset is cancelled and sets
+  // STATUS.aborted, even in the cycle where pending is still set, and never
+  // sets STATUS.start_lost. A start before that cycle is lost as usual.
+  task automatic run_start_in_core_reset();
+    logic [31:0] seen;
+    logic [31:0] status;
+    logic [31:0] expected;
+    int          in_reset = 0;
+    int          both = 0;
+
+    u_fill.overrun_check = 1'b0;
+    u_fill.flush();
+    for (int offset = 0; offset < 7; offset++) begin
+      start_in_core_reset(offset, 1'b1, seen);
+      start_in_core_reset(offset, 1'b0, status);
+      read_status(status);
+      expected = STATUS_ABORTED;
+      if (seen[0] && !seen[5])
+        expected = STATUS_ABORTED | STATUS_START_LOST;
+      $display("start %0d ring_clk cycles into a core reset: pending %0d, core_reset %0d, STATUS %02h", offset,
+               seen[0], seen[5], status[5:0]);
+      if ((status & 32'h3f) != expected)
+        fail($sformatf("start %0d cycles into a core reset (pending %0d, core_reset %0d): STATUS is %02h, expected %02h",
+                       offset, seen[0], seen[5], status[5:0], expected));
+      if (seen[5])
+        in_reset++;
+      if (seen[0] && seen[5])
+        both++;
+    end
+    if (in_reset == 0 || in_reset == 7)
+      fail($sformatf("the start offsets reach the core reset in %0d of 7 probes, so they miss its first cycle", in_reset));
+    $display("starts during a core reset: %0d of 7 met it, %0d while pending was still set", in_reset, both);
+    u_ring.write_register(ADDRESS_STATUS, STATUS_ABORTED | STATUS_START_LOST);
+    u_fill.overrun_check = 1'b1;
   endtask
 
   task automatic run_stalls();
@@ -715,9 +788,19 @@ module abt_tb;
     drain_and_pass();
   endtask
 
-  task automatic run_plain();
-    start_job(0, 1'b0);
-    wait_job_done();
+  task automatic run_every_job();
+    for (int job = 0; job < job_count; job++) begin
+      start_job(job, 1'b0);
+      wait_job_done();
+    end
+  endtask
+
+  task automatic run_special_cases();
+    run_every_job();
+    load_case("cvalues");
+    run_every_job();
+    load_case("corners");
+    run_every_job();
     drain_and_pass();
   endtask
 
@@ -791,10 +874,10 @@ module abt_tb;
         run_reset_cycles();
       end
       "special": begin
-        watchdog_cycles = 6000;
+        watchdog_cycles = 24000;
         load_case("special");
         initial_reset(1'b0);
-        run_plain();
+        run_special_cases();
       end
       "framing": begin
         watchdog_cycles = 12000;
