@@ -221,14 +221,15 @@ special     2      FP8 infinities, NaN, zeros and subnormals, special L and D
 expspread   2      c·t − L over the exp range and at its overflow and flush edges
 cvalues     11     one job per c: 0.05, 3.0, 700, 1.5e-3, 2.0e5, 0.99999994, −2.5,
                    +0, the subnormal 0x00000123, +infinity and NaN
-corners     3      c = 1.0, exp on BF16 rounding points, emax sweep, infinite halves
+corners     4      c = 1.0, exp on BF16 rounding points, emax sweep, infinite halves,
+                   large negative half-dots
 =========== ====== ===================================================================
 
 The normal c values of cvalues have exponent fields from 117 to 144, which
 between them set and clear each of the eight bits.
 
-The three tiles of corners take L and the t codes from a search over the
-exp path. With c = 1.0 and L a multiple of 2^-16 below 5 in size, u is
+The first three tiles of corners take L and the t codes from a search over
+the exp path. With c = 1.0 and L a multiple of 2^-16 below 5 in size, u is
 exact and U = 512·k − 2^16·L. Each row gets the L that puts the most t codes
 on fractions f where leaving out one partial-product row of r·r moves the
 BF16 value of P. For the row of weight 2^5 there are 20 such fractions, and
@@ -247,6 +248,20 @@ in half 0 and rows of passes 2 and 3 in half 1, and the other dO elements
 are positive. The V elements of one key and half share one sign, so every
 row meets keys where the finite half has the opposite sign of the infinite
 one. Tile 2 has random dO and V.
+
+Tile 3 of corners gives negative half-dots with \|S\| between 3·2^28 and
+2^30. In S − 1 these have bits 28 and 29 clear and bit 30 set, so the upper
+carry-select half of S − 1 carries from below bit 28 through bits 28 and 29
+into bit 30. Each dO and V element lies at its row's or key's exponent
+field (13 to 17 for dO, 5 to 9 for V) or, with a chance of one in ten, one
+below it, so most lanes are at emax and most half-dots also have lanes
+below it. The sign of a product is the parity of row + key + half, so every
+score has one negative and one positive half-dot and every row meets
+negative ones in both halves. The t codes are random from −127 to 127, L
+lies between −1 and 1 and D has a standard deviation of 4, so P and w are
+finite and nonzero. Of the 4096 negative half-dots, 3473 have this carry
+path, with 936 values of \|S\| from 2^29.66 to 2^30. Each tile and half gets
+83 to 125 of them, and each row and half at least 7.
 
 The testbench checks that each job's tile count agrees with its SHAPE and
 MODE, and that out_last in expect.hex falls on beat 511 of each tile. A run
@@ -276,46 +291,48 @@ simulator's run time for each run.
 =========================== ====== ========= =========================================
 Run                         Result Time (s)  Figures
 =========================== ====== ========= =========================================
-test=workload               pass   1.6       score_tile_cycles 512, 8704 beats
-test=partial                pass   1.2       8704 beats
-test=idle                   pass   0.3       3435 cycles, no output
-test=stalls,seed=1          pass   0.4       87 stalls, 1536 beats
-test=fill                   pass   0.7       3072 beats
-test=twojobs                pass   0.5       2560 beats
-test=resets,seed=3          pass   1.0       3980 beats
-test=ring_reset_cycles      pass   3.0       8704 beats, 14 start probes in reset
-test=special                pass   2.5       16 tiles in 13 jobs, 8192 beats
-test=framing                pass   0.6       3072 beats
-test=expspread              pass   0.3       1024 beats
-test=stalls,seed=2          pass   0.7       179 stalls, 3072 beats
+test=workload               pass   1.7       score_tile_cycles 512, 8704 beats
+test=partial                pass   1.3       8704 beats
+test=idle                   pass   0.4       3435 cycles, no output
+test=stalls,seed=1          pass   0.6       87 stalls, 1536 beats
+test=fill                   pass   0.9       3072 beats
+test=twojobs                pass   0.7       2560 beats
+test=resets,seed=3          pass   1.3       3980 beats
+test=ring_reset_cycles      pass   2.9       8704 beats, 14 start probes in reset
+test=special                pass   2.0       17 tiles in 13 jobs, 8704 beats
+test=framing                pass   0.9       3072 beats
+test=expspread              pass   0.4       1024 beats
+test=stalls,seed=2          pass   1.0       179 stalls, 3072 beats
 =========================== ====== ========= =========================================
 
-The twelve runs take 13.0 s together, against 12.4 s before cvalues,
-corners and the start probes were added.
+The twelve runs take 14.2 s together. The special run needs 16,030 of its
+24,000 watchdog cycles.
 
 6 Mutants
 =========
 
 The mutant check of the sign-off tool draws 30 mutants over all modules and
-20 in control logic, and runs the twelve runs against each. It was run with
-the following command.
+20 in control logic, and runs the twelve runs against each. It was last run
+with the following command.
 
-    signoff run signoff/abt_top.toml --only mutants --out build/survivors/mutants -j 4
+    signoff run signoff/abt_top.toml --only mutants --out build/survivors2/mutants -j 4
 
-The following table gives its result before and after the cases cvalues and
-corners and the start probes were added.
+The following table gives its result in each run, with the cases added
+before that run.
 
-=============== ============= ============= =====
-Draw            Before        After         Bar
-=============== ============= ============= =====
-all modules     25 of 30      29 of 30      26
-control logic   18 of 20      18 of 20      14
-=============== ============= ============= =====
+====== ============================================ =========== =============
+Run    Cases added                                  All modules Control logic
+====== ============================================ =========== =============
+1      none                                         25 of 30    18 of 20
+2      cvalues, corners tiles 0 to 2, start probes  29 of 30    18 of 20
+3      corners tile 3                               30 of 30    18 of 20
+Bar                                                 26          14
+====== ============================================ =========== =============
 
-The run took 716 s. The five survivors of the earlier run are caught by the
-runs in the following table. Each was also built by hand into a copy of
-the RTL, in the tile that the draw chose, and tb/run.sh failed on it in
-that run alone.
+Runs 2 and 3 took 716 s and 629 s. The following table lists the mutants
+that survived run 1 or run 2 and are caught now, with the run that catches
+each. Each was also built by hand into a copy of the RTL, in the tile that
+the draw chose, and tb/run.sh failed on it in that run alone.
 
 ==================================================== ==================== ==========================
 Mutant                                               Caught by            First failure on the copy
@@ -329,20 +346,23 @@ abt_job_request, start_lost without the core reset   ring_reset_cycles    STATUS
 term                                                                      offset 1
 abt_halfdot_leading_one, emax bit 0 set for 36 to    special (corners)    emax 36, row 36
 39 (tile 4)
+abt_halfdot_adder, u_high_plain of g_sum[1],         special (corners)    dS bf32 for be3b, row 7,
+propagate bit 12 at level 0 stuck at 0 (tile 7)                           key 0 of tile 3
 ==================================================== ==================== ==========================
 
-Three mutants survive. In the draw over all modules, one Kogge-Stone
-propagate bit of the upper carry-select half of S − 1 is stuck at 0 in
-tile 7 (abt_halfdot_adder, u_high_plain of g_sum[1], bit 12 at level 0).
-S − 1 is used only for a negative sum, and its upper half carries past
-bit 12 (bit 28 of S) only when |S| is 2^28 or more, which needs most of
-the 32 lanes of a half near the largest product at one exponent. No case
-has such sums yet. The two control survivors are the reset value of the
-tile's hold register and the enable of the first stage of abt_one_minus_t2
-stuck at 1. The wrong reset value holds the tile only in the first cycle
-after its reset, when no tile input can be valid yet, and the stuck enable
-loads the weight register in cycles whose result is never used. No test was
-found that shows either of them at the ports.
+The adder mutant clears the group propagate of bits 28 and 29 of S − 1,
+so a carry from bits 16 to 27 no longer reaches bit 30. S − 1 is used only
+for a negative sum, and the mutant shows only when \|S\| lies between 3·2^28
+and 2^30 and the carry-save pair of S − 1 carries through those two bits,
+which no random case reached. On the copy, the special run failed at the
+first output beat of tile 3 of corners, and the other eleven runs passed.
+
+Two mutants survive, both in control logic. They are the reset value of
+the tile's hold register and the enable of the first stage of
+abt_one_minus_t2 stuck at 1. The wrong reset value holds the tile only in
+the first cycle after its reset, when no tile input can be valid yet, and
+the stuck enable loads the weight register in cycles whose result is never
+used. No test was found that shows either of them at the ports.
 
 7 Not covered
 =============

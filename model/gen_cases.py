@@ -395,6 +395,40 @@ def infinity_v(rng):
     return v
 
 
+# ----------------------------------------------------------------------------
+# Large negative half-dots
+# ----------------------------------------------------------------------------
+
+# Most lanes sit at emax with a product sign set by row, key and half, so
+# that |S| of the negative half-dots falls between 3 * 2^28 and 2^30 for most
+# keys. S - 1 then carries from bits 16 to 27 through bits 28 and 29. Every
+# score has one negative half-dot, in half 0 or half 1 by the parity of
+# row + key, and one positive one.
+def negative_do(rng):
+    do = []
+    for row in range(64):
+        field = 13 + (row // 2) % 5
+        values = []
+        for element in range(64):
+            sign = (row + element // 32) % 2
+            lower = int(rng.random() < 0.1)
+            values.append(sign << 7 | (field - lower) << 2 | rng.getrandbits(2))
+        do.append(values)
+    return do
+
+
+def negative_v(rng):
+    v = []
+    for key in range(64):
+        field = 5 + (key // 2) % 5
+        values = []
+        for element in range(64):
+            lower = int(rng.random() < 0.1)
+            values.append((key % 2) << 7 | (field - lower) << 3 | rng.randrange(8))
+        v.append(values)
+    return v
+
+
 def corners_job():
     rng = random.Random(81)
     targets = exp_rounding_points([5])
@@ -413,6 +447,11 @@ def corners_job():
     D = [fp32_short(rng.gauss(0.0, 2.0)) for _ in range(64)]
     tiles.append(model.ScoreTile(matrix(lambda r, j: random_e5m2(rng)), matrix(lambda r, j: random_e4m3(rng)),
                                  t, L, D))
+
+    L = [fp32_short(rng.uniform(-1.0, 1.0)) for _ in range(64)]
+    D = [fp32_short(rng.gauss(0.0, 4.0)) for _ in range(64)]
+    t = matrix(lambda r, j: rng.randrange(-127, 128) & 0xFF)
+    tiles.append(model.ScoreTile(negative_do(rng), negative_v(rng), t, L, D))
     return model.Job(fp32(1.0), model.MODE_NONE, 1, len(tiles), tiles)
 
 
