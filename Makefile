@@ -1,0 +1,157 @@
+# ============================================================================
+# Makefile
+# Flow, view and check targets of Mosbachite-ABT
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+BUILD     := build/flow
+STAMPS    := $(BUILD)/stamps
+STAMP     := python3 flow/stamp.py
+
+RTL_SOURCES      := rtl/abt_pkg.sv $(filter-out rtl/abt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ABT_TILE_SOURCES ?= $(RTL_SOURCES)
+
+# The platform's own list is repeated because a command-line value replaces
+# it. DFFHQx4 has no scan twin, so it is kept out of synthesis.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# SLVT is left to timing repair, which keeps its share under the limit
+SYNTH_DONT_USE := $(DONT_USE_CELLS) *_ASAP7_75t_SL
+
+ORFS_COMMON = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
+TILE_DESIGN = DESIGN_CONFIG=$(CURDIR)/flow/abt_tile/config.mk \
+                ABT_TILE_SOURCES="$(abspath $(ABT_TILE_SOURCES))"
+TOP_DESIGN  = DESIGN_CONFIG=$(CURDIR)/flow/abt_top/config.mk
+
+ORFS_TILE       = $(ORFS_COMMON) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(TILE_DESIGN)
+ORFS_TILE_SYNTH = $(ORFS_COMMON) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(TILE_DESIGN)
+ORFS_TOP        = $(ORFS_COMMON) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(TOP_DESIGN)
+ORFS_TOP_SYNTH  = $(ORFS_COMMON) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(TOP_DESIGN)
+
+TILE_RESULTS := $(BUILD)/results/asap7/abt_tile/base
+TILE_REPORTS := $(BUILD)/reports/asap7/abt_tile/base
+TOP_RESULTS  := $(BUILD)/results/asap7/abt_top/base
+TOP_REPORTS  := $(BUILD)/reports/asap7/abt_top/base
+VIEWS        := $(BUILD)/views
+FLOORPLAN    := $(BUILD)/floorplan
+
+.PHONY: all synth-tile place-tile views-tile synth-top place-top floorplan early check-floorplan FORCE
+all: place-top
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+
+# Each stage's hash covers the hash of the stage before it, which must be
+# brought up to date first, or a change would only be seen one run late.
+
+synth-tile: $(STAMPS)/tile_synth.done
+
+$(STAMPS)/tile_synth.hash: FORCE
+	@$(STAMP) $@ $(ABT_TILE_SOURCES) constraints/abt_tile_func.sdc \
+	  flow/abt_tile/config.mk "$(SYNTH_DONT_USE)"
+
+$(STAMPS)/tile_synth.done: $(STAMPS)/tile_synth.hash
+	$(ORFS_TILE) clean_synth
+	$(ORFS_TILE_SYNTH) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+place-tile: $(STAMPS)/tile_place.done
+
+$(STAMPS)/tile_floorplan.hash: $(STAMPS)/tile_synth.hash $(FLOORPLAN)/abt_tile.mk FORCE
+	@$(STAMP) $@ $(STAMPS)/tile_synth.hash $(FLOORPLAN)/abt_tile.mk \
+	  flow/abt_tile/config.mk flow/abt_tile/pins.tcl flow/abt_tile/pdn.tcl flow/scan_swap.tcl
+
+$(STAMPS)/tile_floorplan.done: $(STAMPS)/tile_floorplan.hash $(STAMPS)/tile_synth.done $(FLOORPLAN)/abt_tile.mk
+	$(ORFS_TILE) clean_floorplan
+	$(ORFS_TILE) do-floorplan
+	touch $@
+
+$(STAMPS)/tile_place.hash: $(STAMPS)/tile_floorplan.hash FORCE
+	@$(STAMP) $@ $(STAMPS)/tile_floorplan.hash flow/repair_placed.tcl
+
+$(STAMPS)/tile_place.done: $(STAMPS)/tile_place.hash $(STAMPS)/tile_floorplan.done
+	$(ORFS_TILE) clean_place
+	$(ORFS_TILE) do-place
+	touch $@
+
+# Each corner's view is written in a session of its own, so that the fast
+# view never takes the slow corner's clock-to-output.
+views-tile: $(STAMPS)/tile_views.done
+
+$(STAMPS)/tile_views.done: $(STAMPS)/tile_place.done flow/write_views.tcl
+	mkdir -p $(VIEWS)
+	for corner in SS TT FF; do \
+	  ABT_CORNER=$$corner ABT_RESULTS=$(TILE_RESULTS) ABT_VIEWS=$(VIEWS) \
+	  ABT_SDC=constraints/abt_tile_func.sdc ABT_DESIGN=abt_tile \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/write_views.tcl \
+	    > $(VIEWS)/abt_tile_$$corner.log 2>&1 || exit 1; \
+	done
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Floorplan sizes
+# ----------------------------------------------------------------------------
+
+floorplan: $(FLOORPLAN)/abt_tile.mk
+
+# The outline follows both trial netlists, so the tile waits for the top's
+# synthesis too.
+$(FLOORPLAN)/abt_tile.mk $(FLOORPLAN)/abt_top.mk $(FLOORPLAN)/abt_top.tcl $(FLOORPLAN)/abt_top.json &: \
+    $(STAMPS)/tile_synth.done $(STAMPS)/top_synth.done flow/floorplan.py
+	python3 flow/floorplan.py \
+	  --tile-stat $(TILE_REPORTS)/synth_stat.txt --tile-netlist $(TILE_RESULTS)/1_2_yosys.v \
+	  --top-stat $(TOP_REPORTS)/synth_stat.txt --top-netlist $(TOP_RESULTS)/1_2_yosys.v \
+	  --out $(FLOORPLAN)
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+synth-top: $(STAMPS)/top_synth.done
+
+$(STAMPS)/top_synth.hash: FORCE
+	@$(STAMP) $@ $(RTL_SOURCES) constraints/abt_top_func.sdc \
+	  flow/abt_top/config.mk flow/abt_top/synth_blackbox.tcl "$(SYNTH_DONT_USE)"
+
+# The netlist is read into a database only once the tile's views exist
+$(STAMPS)/top_synth.done: $(STAMPS)/top_synth.hash
+	$(ORFS_TOP) clean_synth
+	$(ORFS_TOP_SYNTH) do-yosys-canonicalize do-yosys
+	touch $@
+
+place-top: $(STAMPS)/top_place.done
+
+$(STAMPS)/top_floorplan.hash: $(STAMPS)/top_synth.hash $(FLOORPLAN)/abt_top.tcl $(STAMPS)/tile_views.done FORCE
+	@$(STAMP) $@ $(STAMPS)/top_synth.hash $(FLOORPLAN)/abt_top.mk $(FLOORPLAN)/abt_top.tcl \
+	  $(VIEWS)/abt_tile.lef $(VIEWS)/abt_tile_SS.lib $(VIEWS)/abt_tile_TT.lib $(VIEWS)/abt_tile_FF.lib \
+	  flow/abt_top/config.mk flow/abt_top/floorplan.tcl flow/abt_top/blockages.tcl flow/abt_top/pins.tcl flow/abt_top/pdn.tcl flow/scan_swap.tcl
+
+$(STAMPS)/top_floorplan.done: $(STAMPS)/top_floorplan.hash $(STAMPS)/top_synth.done $(STAMPS)/tile_views.done
+	$(ORFS_TOP) clean_floorplan
+	$(ORFS_TOP) do-1_synth do-floorplan
+	touch $@
+
+$(STAMPS)/top_place.hash: $(STAMPS)/top_floorplan.hash FORCE
+	@$(STAMP) $@ $(STAMPS)/top_floorplan.hash flow/repair_placed.tcl
+
+$(STAMPS)/top_place.done: $(STAMPS)/top_place.hash $(STAMPS)/top_floorplan.done
+	$(ORFS_TOP) clean_place
+	$(ORFS_TOP) do-place
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+early: $(STAMPS)/tile_place.done $(STAMPS)/top_synth.done
+	signoff run signoff/abt_tile.toml --early $(TILE_RESULTS)/3_place.odb
+	signoff run signoff/abt_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+check-floorplan: $(STAMPS)/tile_place.done
+	openroad -exit -no_init -python flow/check_floorplan.py abt_tile $(TILE_RESULTS)/3_place.odb
+	if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
+	  openroad -exit -no_init -python flow/check_floorplan.py abt_top $(TOP_RESULTS)/3_place.odb; \
+	fi

@@ -1,0 +1,271 @@
+.. ============================================================================
+.. floorplan.rst
+.. Floorplan, pins and power grid of both levels
+.. ============================================================================
+
+=========================
+Mosbachite-ABT floorplan
+=========================
+
+1 Design
+========
+
+The block is built at two levels. The tile (abt_tile) is hardened once and
+placed 16 times in a 4 x 4 array. The top (abt_top) holds the array, the 13
+SRAM macros in one row along the north edge, a logic band under the row, an
+output merge column on the east edge and a ring strip on the west edge.
+
+Every size below is computed by flow/floorplan.py from the two trial
+netlists, so the outline follows the RTL until RTL freeze and is then
+fixed. The script reads the synthesized cell areas, the flip-flop counts
+and the macro sizes from the kit's LEF files, and writes the die and core
+of both levels together with the position of every macro, blockage and
+reserved window. The figures quoted here are those of runs tile_place_4
+and top_place_2.
+
+2 Tile
+======
+
+2.1 Size
+--------
+
+Tile utilization is the standard-cell area over the core area. The cell
+area is the synthesized area plus the growth of every DFFHQN into the SDFH
+of the same drive (0.073 um² for each x1 flop), because the scan swap runs
+after the outline is fixed. The core is that area at 58%, and the margins
+are one M5-aligned step (0.432 um) at the sides and two rows (0.54 um) at
+the top and bottom.
+
+The following table gives the derivation for the trial netlist.
+
+============================== ===================
+Quantity                       Value
+============================== ===================
+Synthesized cells              54,286
+Flip-flops                     4,814
+Cell area with scan            6,687 um²
+Core area at 58%               11,568 um²
+Die                            133.92 x 88.02 um
+Core                           133.056 x 86.94 um
+============================== ===================
+
+The trial netlist has twice the cells of the plan's estimate (26,000), so
+the tile is 11,800 um² in place of 7,200 um², and the top grows with it.
+The tile's width is not free. It is the one that brings the whole die
+nearest 1.3:1 (section 3.4), and the height then follows from the area,
+rounded up to an even number of rows.
+
+2.2 Pins
+--------
+
+Inputs enter on the north edge and outputs leave on the south edge, all on
+M5. The following table gives the order on each edge, from west to east.
+
+=========== =========================================================================
+Edge        Pins
+=========== =========================================================================
+north, west v_data and row_data bytes 0 to 15, interleaved by byte
+north, mid  core_rst_n, active, hold, v_valid, v_half, v_first, row_we, row_sel,
+            cfg_c, core_clk, t_mask, t_data, scan_en, scan_in
+north, east v_data and row_data bytes 16 to 31, interleaved by byte
+south       res_valid, res_data, scan_out, centred
+=========== =========================================================================
+
+V byte e lies beside dO byte e, so half-dot lane e starts under its own
+pins, and the top's column spine carries the bits in the same order.
+core_clk takes the M5 track nearest the centre of the north edge, where the
+top's H-tree ends. The 568 north pins are spread over 90% of the edge on
+whole tracks (every fourth M5 track on this die).
+
+2.3 Port budgets
+----------------
+
+Every tile input is registered at the tile edge and every output leaves
+from a register, so the split of the period at the tile boundary can be
+generous on both sides. The top takes 500 ps (60%) for its broadcast spines
+on M7 and its result wires in the channels, and the tile keeps 333 ps for
+its input buffering and the register's setup, or for clock-to-output and
+its output buffer. Both delays count from the mean clock arrival at the
+tile's registers. In shift mode the same split is applied to the 10 ns
+period.
+
+3 Top
+=====
+
+3.1 Regions
+-----------
+
+Top utilization is the top's own standard-cell area over the area open to
+it, which is the band, the east column, the west strip, the part of the
+SRAM row beside the macros and the reserved windows in the channels. The
+tile footprints, the SRAMs with their halos and pin channels, and the
+plain channels carry hard placement blockages and are not counted.
+
+The top's own cell area is split by the synthesized hierarchy, and each
+part gets its region at 52%. The following table gives the split.
+
+=============== ================================= ============ ===============
+Region          Modules                           Open area    Size
+=============== ================================= ============ ===============
+west strip      u_ring                            208 um²      2.16 um wide
+east column     u_merge, u_output_fifo            2,558 um²    6.912 um wide
+band            all other top logic               4,698 um²    5.67 um high
+=============== ================================= ============ ===============
+
+The strip and the column span the height of the tile array, and the band
+spans the core's width under the SRAM row. The west strip is held to
+2.16 um, which is more than the ring needs, to leave room for the clock
+root. The band's height is whatever area is left at 52% after the strip,
+the column and the windows, rounded up to whole rows.
+
+3.2 SRAM row
+------------
+
+Every fakeram has all its signal pins on one side edge on M4 (521 pins on a
+fakeram7_64x256). Each macro therefore faces a pin channel of its own,
+which must hold at least 11 um. At a 0.048 um pitch on M3 and M5 that gives
+about 690 vertical tracks on the two layers for the 521 signals, with M7
+left for the fill data. Macros west of the die centre are mirrored (MY) so
+that their pins face east, and the others stay R0 with their pins facing
+west, so that every channel opens towards the centre, where the fill pins
+and the band's roots sit.
+
+The row is, from west to east: dO, dO, t, t, V, V, V, V, t, t, L/D, dO, dO.
+At 11 um channels it is 493 um long. Two tiers are used only if that is
+wider than the core, which it is not here (the core is 558 um wide). The
+spare width is shared out to the channels, which become 15.6 um each, so
+that no open area is left beside the macros where top cells would sit far
+from the band. The pin channels and a 1.08 um halo around the row are hard
+blockages. The macros themselves are left out of the blockages, because
+the global placer counts a blockage over a macro twice (run top_place_1).
+
+3.3 Tile array and channels
+---------------------------
+
+The tiles are placed R0, tile i in row i / 4 and column i % 4, row 0 under
+the band. Channels between columns are 4.32 um, which carries the scan
+wires and the H-tree branches. Channels under each tile row are 5.94 um (22
+rows), because each carries the results of its four tiles east to the merge
+column on M4 and M6 (132 wires against 123 M4 and 92 M6 tracks). The
+channel under row 3 also carries the scan pins' wires. Both widths are
+within the 12 um limit.
+
+The channels are hard-blocked except for 25 windows: one at each of the 9
+crossings of a row and a column channel, and one under the centre of each
+tile. The windows hold the H-tree buffers at the branch points and the
+result repeaters, which would otherwise have no legal site. They count as
+open area.
+
+3.4 Outline
+-----------
+
+With the tile's core area fixed, the script tries every tile width on a
+0.432 um grid, derives the tile height, the array, the regions and the SRAM
+row, and keeps the width whose die is nearest 1.3:1. Tile shapes with an
+aspect ratio outside 0.4 to 2.5 are not considered.
+
+The following table gives the result.
+
+======================== ==================================
+Quantity                 Value
+======================== ==================================
+Tile die                 133.92 x 88.02 um
+Array                    548.64 x 375.84 um
+Top die                  562.032 x 433.89 um (243,860 um²)
+Top core                 557.712 x 429.57 um, 2.16 um margin
+Aspect ratio             1.295
+Top cell area with scan  3,881 um²
+Top open area            7,481 um²
+Top utilization          51.9%
+======================== ==================================
+
+3.5 Rows and placement
+----------------------
+
+Every macro is placed FIRM by flow/abt_top/floorplan.tcl before the macro
+placer runs, which then only checks them. The blockages are added after
+it, because the macro placer counts them against the area it needs. Rows
+are cut 0.432 um beside a macro and two rows (0.54 um) above and below it,
+in place of the platform's 2 um, which would have left the band almost
+without rows (run top_place_2). The open rows then total about 6,600 um²
+for 3,970 um² of cells, in a band, two strips and 25 windows, and global
+placement diverges below an overflow of about 0.4 (run top_place_3). It is
+stopped at 0.45 and detailed placement legalizes the rest.
+
+3.6 Pins
+--------
+
+The following table gives the top's pins by edge.
+
+======== ================================================ ======== ================================
+Edge     Pins                                             Layer    Place
+======== ================================================ ======== ================================
+north    fill_data, fill_valid, fill_ready, fill_last     M5       centred on the die, over the V macros
+east     out_data, out_valid, out_ready, out_last         M4       centred on the array's height
+west     core_clk                                         M6       at the array's mid-height
+west     ring_clk, core_rst_n, ring_rst_n                 M6       just above core_clk
+west     ring_in_*, ring_out_*                            M4       above and below the clocks
+south    scan_in[4k+m], scan_out[4k+m]                    M5       under tile column k
+south    scan_en, scan_mode, scan_in[16], scan_out[16]    M5       at the west end
+======== ================================================ ======== ================================
+
+Bus pins take every second track on the north and east edges, so each of
+the two streams spans 25 um.
+
+4 Power grid
+============
+
+4.1 Tile
+--------
+
+The tile grid is M1 and M2 rails on every row, M5 straps 0.12 um wide at a
+2.16 um pitch and M6 straps 0.288 um wide at a 4.32 um pitch. The M6 straps
+are the tile's supply pins. The tile's share of the drop limit is 0.3%.
+
+4.2 Top
+-------
+
+The top repeats the rails and the M5 and M6 straps in its own regions, and
+adds M7 straps (0.544 um at 10.8 um) over the whole die, M8 straps (1.6 um
+at 12.5 um) and M9 straps (1.6 um at 50 um). M7 drops onto the tiles' M6
+pins, and the M5 straps cross the SRAMs' M4 supply rails. Vias from M6 to
+M7 use a cut pitch of 0.078 um and vias from M8 to M9 one of 0.114 um,
+because the default arrays break the kit's via spacing rules.
+
+Supply bumps are VDD and VSS each on a 50 um grid, the VSS grid offset by
+25 um in both directions, with 16 um pads. The M9 straps alternate VDD and
+VSS every 25 um, so every bump sits over a strap of its own net and feeds
+it through points under its pad. The M8 pitch of 12.5 um is the tight pitch
+that the SRAM row and band need, and is kept over the whole die rather than
+split into regions. The top's share of the drop limit is 1.7%, with 2.5 mW
+for each SRAM.
+
+5 Results
+=========
+
+The following table gives the placed results at the SS corner with the
+functional constraints. WNS and TNS are those after the setup repair that
+follows detailed placement. Runs are recorded in runs/.
+
+============= ======== ========== ========== ============ ========= ==================
+Run           Level    Cells      WNS (ps)   TNS (ps)     Util.     Die (um)
+============= ======== ========== ========== ============ ========= ==================
+tile_place_1  abt_tile 51,718     −148.3     −16,449      60.0%     132.624 x 86.94
+tile_place_3  abt_tile 52,748     −5.9       −23.4        58.1%     133.488 x 86.94
+tile_place_4  abt_tile 54,286     −4.6       −9.4         58.6%     133.92 x 88.02
+TOP_ROW
+============= ======== ========== ========== ============ ========= ==================
+
+Cells are those of synthesis. Tile utilization is measured by
+flow/check_floorplan.py on the placed database, and top utilization over
+the open area of section 3.1.
+
+6 Open items
+============
+
+The clock tree, routing and sign-off of both levels have not been run. The
+SRAM pin channels are hard-blocked, so hold buffers on the macro inputs
+must sit in the band, and the band's height (5.67 um) leaves little room
+for them. The congestion of the band and the SRAM channels has not been
+measured. The power grid was built but not analysed, and the bump feed
+points are not yet in the sign-off configuration.

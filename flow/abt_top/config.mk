@@ -1,0 +1,100 @@
+# ============================================================================
+# config.mk
+# OpenROAD-flow-scripts settings of the block top
+# ============================================================================
+
+ABT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+ABT_VIEWS = $(WORK_HOME)/views
+
+export DESIGN_NAME     = abt_top
+export DESIGN_NICKNAME = abt_top
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+SRAM_NAMES = fakeram7_64x256 fakeram_256x64 fakeram7_128x64
+SRAM_LEFS  = $(foreach name,$(SRAM_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
+SRAM_LIBS  = $(foreach name,$(SRAM_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
+
+# The tile's views are written from its placed database. Synthesis runs
+# before they exist and keeps the tile as a black box.
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(wildcard $(ABT_VIEWS)/abt_tile.lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES      = $(ABT_ROOT)/rtl/abt_pkg.sv $(filter-out %/abt_pkg.sv,$(wildcard $(ABT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES   = abt_tile
+export SYNTH_CANONICALIZE_TCL = $(ABT_ROOT)/flow/abt_top/synth_blackbox.tcl
+export SDC_FILE           = $(ABT_ROOT)/constraints/abt_top_func.sdc
+export CORNER             = WC
+
+# LVT comes first, so flops, clock buffers and gates are LVT. SLVT is kept
+# out of synthesis on the make command line and serves only repair.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 1
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+export CORNERS      = SS FF
+export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(ABT_VIEWS)/abt_tile_SS.lib)
+export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(ABT_VIEWS)/abt_tile_FF.lib)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Die and core come from flow/floorplan.py, which sizes them from synthesis
+-include $(WORK_HOME)/floorplan/abt_top.mk
+export ABT_FLOORPLAN_DATA = $(WORK_HOME)/floorplan/abt_top.tcl
+
+# Every macro is placed FIRM by floorplan.tcl, so the macro placer only
+# checks them. Its default 10 um halo would claim every channel and the band.
+export MACRO_PLACEMENT_TCL = $(ABT_ROOT)/flow/abt_top/floorplan.tcl
+export MACRO_PLACE_HALO    = 0 0
+export POST_MACRO_PLACE_TCL = $(ABT_ROOT)/flow/abt_top/blockages.tcl
+export IO_CONSTRAINTS      = $(ABT_ROOT)/flow/abt_top/pins.tcl
+export POST_FLOORPLAN_TCL  = $(ABT_ROOT)/flow/scan_swap.tcl
+export PDN_TCL             = $(ABT_ROOT)/flow/abt_top/pdn.tcl
+
+# The stock 2 um row halo around macros would leave the 5.7 um band and the
+# channel windows almost without rows, so it is cut to one M5-aligned step
+# beside a macro and two rows above and below it.
+export MACRO_ROWS_HALO_X = 0.432
+export MACRO_ROWS_HALO_Y = 0.54
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export POST_DETAIL_PLACE_TCL = $(ABT_ROOT)/flow/repair_placed.tcl
+
+# The rows left in the open area total about 6,600 um² for 3,970 um² of
+# cells, split into a thin band, two strips and small windows. Global
+# placement there reaches an overflow of about 0.4 and then diverges
+# (overflow 0.83 and ten times the wire length after 330 iterations, with
+# or without its timing and routability modes). It is therefore stopped at
+# an overflow of 0.45, with both modes off, and detailed placement
+# legalizes the rest. The target density sits well above the average.
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export GLOBAL_PLACEMENT_ARGS  = -overflow 0.45
+export PLACE_DENSITY       = 0.85
+export TNS_END_PERCENT     = 100
+export SETUP_SLACK_MARGIN  = 0
+export HOLD_SLACK_MARGIN   = 10

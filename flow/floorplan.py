@@ -1,0 +1,370 @@
+#!/usr/bin/env python3
+# ============================================================================
+# floorplan.py
+# Tile and top outlines derived from synthesis
+# ============================================================================
+
+import argparse
+import json
+import re
+from pathlib import Path
+
+PLATFORM = Path("/opt/orfs/flow/platforms/asap7")
+
+# ----------------------------------------------------------------------------
+# Targets and grids
+# ----------------------------------------------------------------------------
+
+TILE_UTILIZATION = 0.58
+TOP_UTILIZATION  = 0.52
+ASPECT_TARGET    = 1.3
+
+SITE_WIDTH  = 0.054
+ROW_HEIGHT  = 0.27
+TILE_X_GRID = 0.432     # common multiple of the site and the M5 track pitch
+
+TILE_MARGIN_X = 0.432
+TILE_MARGIN_Y = 0.54
+TOP_MARGIN_X  = 2.16
+TOP_MARGIN_Y  = 2.16
+
+COLUMN_CHANNEL = 4.32   # between tile columns
+ROW_CHANNEL    = 5.94   # between tile rows and below the last row
+PIN_CHANNEL    = 11.016 # beside each SRAM's pin edge
+SRAM_HALO      = 1.08
+TIER_GAP       = 2.16
+WINDOW_WIDTH   = 4.32   # reserved sites for clock buffers and repeaters
+
+WEST_STRIP_MIN  = 2.16
+EAST_COLUMN_MIN = 2.16
+BAND_MIN        = 2.16
+
+# One row, west to east, with V at the centre. Where the row is wider than
+# the core, tier A holds V and dO and tier B holds t and L/D below it.
+ROW = ["do 0 0", "do 0 1", "t 0 0", "t 0 1", "v 0 0", "v 0 1", "v 1 0", "v 1 1",
+       "t 1 0", "t 1 1", "ld", "do 1 0", "do 1 1"]
+TIER_A = ["do 0 0", "do 0 1", "v 0 0", "v 0 1", "v 1 0", "v 1 1", "do 1 0", "do 1 1"]
+TIER_B = ["t 0 0", "t 0 1", "ld", "t 1 0", "t 1 1"]
+MASTERS = {"v": "fakeram7_64x256", "do": "fakeram7_64x256",
+           "t": "fakeram_256x64", "ld": "fakeram7_128x64"}
+
+# Top modules by region, as instantiated in abt_top
+WEST_MODULES = ["u_ring"]
+EAST_MODULES = ["u_merge", "u_output_fifo"]
+
+
+def snap(value, grid):
+    return round(round(value / grid) * grid, 4)
+
+
+def snap_up(value, grid):
+    steps = int(value / grid - 1e-9) + 1
+    return round(steps * grid, 4)
+
+
+# ----------------------------------------------------------------------------
+# Reading the kit and the reports
+# ----------------------------------------------------------------------------
+
+def lef_size(path, macro):
+    text = path.read_text()
+    block = re.search(rf"MACRO {macro}\b(.*?)END {macro}\b", text, re.S)
+    width, height = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", block.group(1)).groups()
+    return float(width), float(height)
+
+
+def cell_area(name):
+    flavour = name.rsplit("_", 1)[1]
+    lef = PLATFORM / "lef" / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef"
+    width, height = lef_size(lef, name)
+    return width * height
+
+
+def module_areas(stat_path):
+    """Area of each module in a Yosys stat report, submodules included."""
+    hierarchy = stat_path.read_text().split("=== design hierarchy ===")[1]
+    areas = {}
+    for match in re.finditer(r"^\s+\d+\s+([\d.E+]+)\s+(\S+)\s*$", hierarchy, re.M):
+        areas[match.group(2)] = float(match.group(1))
+    return areas
+
+
+def top_module_area(stat_path, design):
+    match = re.search(rf"Chip area for top module '\\{design}': ([\d.]+)", stat_path.read_text())
+    return float(match.group(1))
+
+
+def flop_counts(netlist_path):
+    """Flip-flops of each master in a synthesized netlist."""
+    counts = {}
+    for master in re.findall(r"^\s*(DFFHQNx\d_ASAP7_75t_\w+)\s", netlist_path.read_text(), re.M):
+        counts[master] = counts.get(master, 0) + 1
+    return counts
+
+
+def scan_increment(counts):
+    """Extra area once every DFFHQN becomes the SDFH of the same drive."""
+    extra = 0.0
+    for master, count in counts.items():
+        scan_master = master.replace("DFFHQN", "SDFH")
+        extra += count * (cell_area(scan_master) - cell_area(master))
+    return extra
+
+
+# ----------------------------------------------------------------------------
+# Derivation
+# ----------------------------------------------------------------------------
+
+def sram_tier(names, sizes, channel=PIN_CHANNEL):
+    """Slots of one tier, pins facing the die centre, with their channels."""
+    slots = []
+    x = 0.0
+    for index, name in enumerate(names):
+        width, height = sizes[MASTERS[name.split()[0]]]
+        west_half = index < len(names) / 2
+        if west_half:
+            slots.append({"name": name, "x": x, "width": width, "height": height, "orient": "MY",
+                          "channel": [x + width, x + width + channel]})
+        else:
+            slots.append({"name": name, "x": x + channel, "width": width, "height": height,
+                          "orient": "R0", "channel": [x, x + channel]})
+        x += snap_up(width + channel, SITE_WIDTH)
+    return slots, x, max(slot["height"] for slot in slots)
+
+
+def outline(tile_width, tile_core, regions, sizes):
+    tile_height = snap_up(tile_core / (tile_width - 2 * TILE_MARGIN_X) + 2 * TILE_MARGIN_Y, 2 * ROW_HEIGHT)
+    array_width = 4 * tile_width + 3 * COLUMN_CHANNEL
+    array_height = 4 * tile_height + 4 * ROW_CHANNEL
+
+    west = snap_up(max(WEST_STRIP_MIN, regions["west"] / array_height), TILE_X_GRID)
+    east = snap_up(max(EAST_COLUMN_MIN, regions["east"] / array_height), TILE_X_GRID)
+    core_width = west + array_width + east
+
+    tiers = [sram_tier(ROW, sizes)]
+    if tiers[0][1] > core_width - 2 * SRAM_HALO:
+        tiers = [sram_tier(TIER_A, sizes), sram_tier(TIER_B, sizes)]
+    if max(width for _, width, _ in tiers) > core_width - 2 * SRAM_HALO:
+        return None
+
+    # Spare width widens the pin channels, so that no open area is left
+    # beside the SRAMs where the top's cells would sit far from the band.
+    widened = []
+    for slots, width, height in tiers:
+        names = [slot["name"] for slot in slots]
+        spare = (core_width - 2 * SRAM_HALO - width) / len(names)
+        channel = int((PIN_CHANNEL + spare) / SITE_WIDTH) * SITE_WIDTH - SITE_WIDTH
+        widened.append(sram_tier(names, sizes, channel))
+    tiers = widened
+    sram_height = sum(height for _, _, height in tiers) + TIER_GAP * (len(tiers) - 1) + SRAM_HALO
+    beside = sum((core_width - width - 2 * SRAM_HALO) * height for _, width, height in tiers)
+
+    windows = 9 * (WINDOW_WIDTH + COLUMN_CHANNEL) * ROW_CHANNEL + 16 * WINDOW_WIDTH * ROW_CHANNEL
+    band_area = regions["band"] + regions["west"] + regions["east"] - (west + east) * array_height - beside - windows
+    band = snap_up(max(BAND_MIN, band_area / core_width), ROW_HEIGHT)
+    core_height = snap_up(sram_height, ROW_HEIGHT) + band + array_height
+
+    return {"tile_width": tile_width, "tile_height": tile_height,
+            "array_width": array_width, "array_height": array_height,
+            "west": west, "east": east, "band": band,
+            "core_width": core_width, "core_height": core_height,
+            "die_width": round(core_width + 2 * TOP_MARGIN_X, 4),
+            "die_height": round(core_height + 2 * TOP_MARGIN_Y, 4),
+            "sram_height": snap_up(sram_height, ROW_HEIGHT), "tiers": tiers}
+
+
+def place_top(plan):
+    """Absolute positions of macros, tiles, blockages and windows."""
+    x0, y0 = TOP_MARGIN_X, TOP_MARGIN_Y
+    core_top = y0 + plan["core_height"]
+    centre = x0 + plan["core_width"] / 2
+
+    srams, blockages = {}, []
+    y = core_top
+    for slots, width, height in plan["tiers"]:
+        y -= height
+        y_macro = snap(y, ROW_HEIGHT) if snap(y, ROW_HEIGHT) <= y else snap(y - ROW_HEIGHT / 2, ROW_HEIGHT)
+        left = snap(centre - width / 2, SITE_WIDTH)
+        for slot in slots:
+            srams[slot["name"]] = {"master": MASTERS[slot["name"].split()[0]],
+                                   "x": snap(left + slot["x"], SITE_WIDTH),
+                                   "y": y_macro, "orient": slot["orient"],
+                                   "channel": [round(left + edge, 4) for edge in slot["channel"]]}
+        # The row's blockage leaves out the macros themselves, because the
+        # placer counts an overlap of a blockage and a macro twice.
+        row = [round(left - SRAM_HALO, 4), round(y_macro - SRAM_HALO, 4),
+               round(left + width + SRAM_HALO, 4), round(y + height, 4)]
+        edges = [row[0]]
+        for slot in sorted(slots, key=lambda item: item["x"]):
+            macro_left = snap(left + slot["x"], SITE_WIDTH)
+            macro_right = round(macro_left + slot["width"], 4)
+            blockages.append({"kind": "sram channel", "box": [edges[-1], row[1], macro_left, row[3]]})
+            blockages.append({"kind": "sram halo", "box": [macro_left, row[1], macro_right, y_macro]})
+            if y_macro + slot["height"] < row[3] - 1e-6:
+                blockages.append({"kind": "sram halo", "box": [macro_left, round(y_macro + slot["height"], 4),
+                                                                macro_right, row[3]]})
+            edges.append(macro_right)
+        blockages.append({"kind": "sram channel", "box": [edges[-1], row[1], row[2], row[3]]})
+        y = y_macro - TIER_GAP
+
+    array_left = x0 + plan["west"]
+    array_top = core_top - plan["sram_height"] - plan["band"]
+    tiles = {}
+    for row in range(4):
+        for column in range(4):
+            tile_x = array_left + column * (plan["tile_width"] + COLUMN_CHANNEL)
+            tile_y = array_top - (row + 1) * plan["tile_height"] - row * ROW_CHANNEL
+            tiles[f"{row} {column}"] = {"x": round(tile_x, 4), "y": round(tile_y, 4), "orient": "R0"}
+
+    # Plain channels are blocked, apart from the windows at every crossing
+    # and above or below each tile's centre.
+    windows = []
+    column_lefts = [array_left + column * (plan["tile_width"] + COLUMN_CHANNEL) for column in range(4)]
+    for row in range(4):
+        channel_top = tiles[f"{row} 0"]["y"]
+        channel_bottom = round(channel_top - ROW_CHANNEL, 4)
+        for column in range(4):
+            middle = column_lefts[column] + plan["tile_width"] / 2
+            windows.append([snap(middle - WINDOW_WIDTH / 2, SITE_WIDTH), channel_bottom,
+                            snap(middle + WINDOW_WIDTH / 2, SITE_WIDTH), channel_top])
+            if column < 3 and row < 3:
+                crossing = column_lefts[column] + plan["tile_width"]
+                windows.append([snap(crossing - WINDOW_WIDTH / 2, SITE_WIDTH), channel_bottom,
+                                snap(crossing + COLUMN_CHANNEL + WINDOW_WIDTH / 2, SITE_WIDTH), channel_top])
+        spans = [[array_left, channel_bottom, array_left + plan["array_width"], channel_top]]
+        for window in sorted(windows, key=lambda box: box[0]):
+            if window[1] != channel_bottom:
+                continue
+            last = spans.pop()
+            spans.append([last[0], last[1], window[0], last[3]])
+            spans.append([window[2], last[1], last[2], last[3]])
+        blockages += [{"kind": "row channel", "box": [round(value, 4) for value in span]} for span in spans]
+
+    for column in range(3):
+        left = column_lefts[column] + plan["tile_width"]
+        for row in range(4):
+            tile = tiles[f"{row} {column}"]
+            blockages.append({"kind": "column channel",
+                              "box": [round(left, 4), tile["y"], round(left + COLUMN_CHANNEL, 4),
+                                      round(tile["y"] + plan["tile_height"], 4)]})
+
+    return srams, tiles, blockages, windows
+
+
+def write(path, text):
+    """Write only a changed file, so that make sees the date of the content."""
+    if not path.exists() or path.read_text() != text:
+        path.write_text(text)
+
+
+def tcl_data(path, plan, srams, tiles, blockages, windows):
+    lines = [f"set abt_core {{{TOP_MARGIN_X} {TOP_MARGIN_Y} "
+             f"{round(TOP_MARGIN_X + plan['core_width'], 4)} {round(TOP_MARGIN_Y + plan['core_height'], 4)}}}",
+             f"set abt_tile_size {{{plan['tile_width']} {plan['tile_height']}}}",
+             f"set abt_array_height {plan['array_height']}",
+             f"set abt_west_strip {plan['west']}",
+             f"set abt_east_column {plan['east']}",
+             "set abt_srams {}"]
+    for name, slot in srams.items():
+        lines.append(f"dict set abt_srams {{{name}}} {{{slot['master']} {slot['x']} {slot['y']} {slot['orient']}}}")
+    lines.append("set abt_tiles {}")
+    for name, slot in tiles.items():
+        lines.append(f"dict set abt_tiles {{{name}}} {{{slot['x']} {slot['y']} {slot['orient']}}}")
+    lines.append("set abt_blockages {")
+    lines += [f"  {{{' '.join(str(value) for value in blockage['box'])}}}" for blockage in blockages]
+    lines.append("}")
+    lines.append("set abt_windows {")
+    lines += [f"  {{{' '.join(str(value) for value in window)}}}" for window in windows]
+    lines.append("}")
+    write(path, "\n".join(lines) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tile-stat", type=Path, required=True)
+    parser.add_argument("--tile-netlist", type=Path, required=True)
+    parser.add_argument("--top-stat", type=Path, required=True)
+    parser.add_argument("--top-netlist", type=Path, required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    arguments = parser.parse_args()
+
+    sizes = {name: lef_size(PLATFORM / "lef" / f"{name}.lef", name) for name in set(MASTERS.values())}
+
+    # Tile
+    tile_flops = flop_counts(arguments.tile_netlist)
+    tile_cells = top_module_area(arguments.tile_stat, "abt_tile") + scan_increment(tile_flops)
+    tile_core = tile_cells / TILE_UTILIZATION
+
+    # Top regions, with the SRAM area taken out of the synthesized total
+    areas = module_areas(arguments.top_stat)
+    top_total = top_module_area(arguments.top_stat, "abt_top")
+    sram_cells = sum(area for name, area in areas.items() if name.startswith("abt_sram_"))
+    top_flops = flop_counts(arguments.top_netlist)
+    top_cells = top_total - sram_cells + scan_increment(top_flops)
+    scale = top_cells / (top_total - sram_cells)
+
+    def region(instances):
+        return sum(area for name, area in areas.items()
+                   if any(name.endswith(f"abt_top.{instance}") for instance in instances)) * scale
+
+    regions = {"west": region(WEST_MODULES) / TOP_UTILIZATION,
+               "east": region(EAST_MODULES) / TOP_UTILIZATION}
+    regions["band"] = top_cells / TOP_UTILIZATION - regions["west"] - regions["east"]
+
+    # The tile width that brings the die nearest the target aspect ratio
+    best = None
+    tile_width = 30 * TILE_X_GRID
+    while tile_width < 600 * TILE_X_GRID:
+        plan = outline(round(tile_width, 4), tile_core, regions, sizes)
+        if plan is not None and 0.4 <= plan["tile_width"] / plan["tile_height"] <= 2.5:
+            error = abs(plan["die_width"] / plan["die_height"] - ASPECT_TARGET)
+            if best is None or error < best[0]:
+                best = (error, plan)
+        tile_width += TILE_X_GRID
+    plan = best[1]
+    srams, tiles, blockages, windows = place_top(plan)
+
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    tile_die = [0, 0, plan["tile_width"], plan["tile_height"]]
+    tile_core_box = [TILE_MARGIN_X, TILE_MARGIN_Y,
+                     round(plan["tile_width"] - TILE_MARGIN_X, 4), round(plan["tile_height"] - TILE_MARGIN_Y, 4)]
+    write(arguments.out / "abt_tile.mk",
+        f"export DIE_AREA  = {' '.join(map(str, tile_die))}\n"
+        f"export CORE_AREA = {' '.join(map(str, tile_core_box))}\n")
+    top_die = [0, 0, plan["die_width"], plan["die_height"]]
+    top_core = [TOP_MARGIN_X, TOP_MARGIN_Y, round(TOP_MARGIN_X + plan["core_width"], 4),
+                round(TOP_MARGIN_Y + plan["core_height"], 4)]
+    write(arguments.out / "abt_top.mk",
+        f"export DIE_AREA  = {' '.join(map(str, top_die))}\n"
+        f"export CORE_AREA = {' '.join(map(str, top_core))}\n")
+    tcl_data(arguments.out / "abt_top.tcl", plan, srams, tiles, blockages, windows)
+
+    blocked = sum((box[2] - box[0]) * (box[3] - box[1]) for box in (item["box"] for item in blockages))
+    macro_footprints = 16 * plan["tile_width"] * plan["tile_height"]
+    macro_footprints += sum(sizes[slot["master"]][0] * sizes[slot["master"]][1] for slot in srams.values())
+    core_area = plan["core_width"] * plan["core_height"]
+    summary = {
+        "tile_cell_area": round(tile_cells, 1), "tile_flops": sum(tile_flops.values()),
+        "tile_core_area": round((tile_core_box[2] - tile_core_box[0]) * (tile_core_box[3] - tile_core_box[1]), 1),
+        "tile_utilization": round(tile_cells / ((tile_core_box[2] - tile_core_box[0]) * (tile_core_box[3] - tile_core_box[1])), 4),
+        "top_cell_area": round(top_cells, 1), "top_flops": sum(top_flops.values()),
+        "region_open_area": {name: round(value, 1) for name, value in regions.items()},
+        "top_open_area": round(core_area - blocked - macro_footprints, 1),
+        "top_utilization": round(top_cells / (core_area - blocked - macro_footprints), 4),
+        "aspect": round(plan["die_width"] / plan["die_height"], 4),
+        "plan": {key: value for key, value in plan.items() if key != "tiers"},
+        "tiers": len(plan["tiers"]),
+        "srams": srams, "tiles": tiles, "blockages": blockages, "windows": windows,
+        "tile_die": tile_die, "tile_core": tile_core_box, "top_die": top_die, "top_core": top_core,
+    }
+    write(arguments.out / "abt_top.json", json.dumps(summary, indent=1) + "\n")
+    print(json.dumps({key: value for key, value in summary.items()
+                      if key not in ("srams", "tiles", "blockages", "windows")}, indent=1))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,8 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+tile_place_1,3_place,-148.3,-16448.7,,,,6797
+tile_place_2,3_5 (stopped),,,,,,6654
+tile_place_3,3_place,-5.9,-23.4,,,,6660
+top_place_1,3_3 (failed GPL-0301),,,,,,
+tile_place_4,3_place,-4.6,-9.4,,,,6781
+top_place_2,3_3 (failed GPL-0301),,,,,,
+top_place_3,3_3 (diverged),,,,,,

@@ -1,0 +1,138 @@
+# ============================================================================
+# abt_top.toml
+# Sign-off configuration of the block top
+# ============================================================================
+
+include = "signoff/abt_top.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/abt_top/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/abt_top/base/6_final.odb"
+gds   = "build/flow/results/asap7/abt_top/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/abt_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/abt_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+
+# Scan ports carry no functional data, so they get half a period in func
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.415]
+output_ns = [0.0, 0.415]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name   = "core_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "ring_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "core_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "ring_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+# The tester takes 60% of the 100 MHz shift period on every data port
+
+[[timing.port]]
+name      = "fill_*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "ring_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "abt_tile"
+lef  = "build/flow/views/abt_tile.lef"
+gds  = "build/flow/results/asap7/abt_tile/base/6_final.gds"
+lib  = { slow = "build/flow/views/abt_tile_SS.lib", typical = "build/flow/views/abt_tile_TT.lib", fast = "build/flow/views/abt_tile_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "both reset pins are asynchronous and each enters a two-flop synchronizer of its own clock"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after floorplan and the chains stitched after global placement"
