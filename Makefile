@@ -155,3 +155,11 @@ check-floorplan: $(STAMPS)/tile_place.done
 	if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
 	  openroad -exit -no_init -python flow/check_floorplan.py abt_top $(TOP_RESULTS)/3_place.odb; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	bash tests/run_all.sh
