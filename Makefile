@@ -146,15 +146,16 @@ $(STAMPS)/top_place.done: $(STAMPS)/top_place.hash $(STAMPS)/top_floorplan.done
 # Checks
 # ----------------------------------------------------------------------------
 
+# The top is judged on its netlist until its placement converges
 early: $(STAMPS)/tile_place.done $(STAMPS)/top_synth.done
-	signoff run signoff/abt_tile.toml --early $(TILE_RESULTS)/3_place.odb
-	signoff run signoff/abt_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/abt_tile.toml --early $(TILE_RESULTS)/3_place.odb --out build/signoff-early-tile
+	signoff run signoff/abt_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff-early-top
 
 check-floorplan: $(STAMPS)/tile_place.done
 	openroad -exit -no_init -python flow/check_floorplan.py abt_tile $(TILE_RESULTS)/3_place.odb
-	if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
-	  openroad -exit -no_init -python flow/check_floorplan.py abt_top $(TOP_RESULTS)/3_place.odb; \
-	fi
+	database=$(TOP_RESULTS)/3_place.odb; \
+	[ -f $$database ] || database=$(TOP_RESULTS)/2_floorplan.odb; \
+	openroad -exit -no_init -python flow/check_floorplan.py abt_top $$database
 
 # ----------------------------------------------------------------------------
 # Continuous integration

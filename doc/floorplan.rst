@@ -21,7 +21,7 @@ fixed. The script reads the synthesized cell areas, the flip-flop counts
 and the macro sizes from the kit's LEF files, and writes the die and core
 of both levels together with the position of every macro, blockage and
 reserved window. The figures quoted here are those of runs tile_place_4
-and top_place_2.
+and top_place_4.
 
 2 Tile
 ======
@@ -253,18 +253,39 @@ Run           Level    Cells      WNS (ps)   TNS (ps)     Util.     Die (um)
 tile_place_1  abt_tile 51,718     −148.3     −16,449      60.0%     132.624 x 86.94
 tile_place_3  abt_tile 52,748     −5.9       −23.4        58.1%     133.488 x 86.94
 tile_place_4  abt_tile 54,286     −4.6       −9.4         58.6%     133.92 x 88.02
-TOP_ROW
+top_place_4   abt_top  23,216     −2,053.4   −1,975,043   51.9%     562.032 x 433.89
 ============= ======== ========== ========== ============ ========= ==================
 
-Cells are those of synthesis. Tile utilization is measured by
-flow/check_floorplan.py on the placed database, and top utilization over
-the open area of section 3.1.
+Cells are those of synthesis, the top's without its macros. With 16 tiles
+the block holds 891,792 cells from synthesis, against the plan's estimate of
+432,000. Tile utilization is measured by flow/check_floorplan.py on the
+placed database, and top utilization over the open area of section 3.1. The
+top's figures are those of the resized global placement, before detailed
+placement and repair, and its worst paths are the unbuffered cfg_c
+broadcast to all 16 tiles (run top_place_4).
 
-6 Open items
+6 Checks
+========
+
+flow/check_floorplan.py holds a placed or floorplanned database to the
+targets above: utilization, pin sides and layers, routing and supply pin
+layers, scan flops, the SRAM row, channels and blockages, every supply pin
+on its supply net, and every macro fixed, inside the core and clear of the
+others. The supply check failed on the database of run tile_place_4, whose
+6,596 supply pins of placement and repair buffers were unconnected, and
+flow/repair_placed.tcl now ends with global_connect. The macro check was
+seen to fail on a copy of the top's floorplan with one SRAM moved onto its
+neighbours.
+
+7 Open items
 ============
 
-The clock tree, routing and sign-off of both levels have not been run. The
-SRAM pin channels are hard-blocked, so hold buffers on the macro inputs
+The top has no legal placement yet. Its detailed placement did not finish
+in 53 minutes from a global placement stopped at an overflow of 0.45
+(run top_place_4), because the open rows at 52% are a 5.67 um band, two
+strips and small windows. A taller band, at a lower top utilization, needs
+the plan's review. The clock tree, routing and sign-off of both levels have
+not been run. The SRAM pin channels are hard-blocked, so hold buffers on the macro inputs
 must sit in the band, and the band's height (5.67 um) leaves little room
 for them. The congestion of the band and the SRAM channels has not been
 measured. The power grid was built but not analysed, and the bump feed

@@ -123,6 +123,38 @@ def check_pin_sides(block, die, sides):
     passed(message) if not wrong else fail(f"{message}: {wrong[:5]}")
 
 
+def check_supplies(block):
+    """Every supply pin of every instance is on a supply net."""
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != iterm.getSigType():
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    message = f"{len(loose)} supply pins off their supply net"
+    passed(message) if not loose else fail(f"{message}: {loose[:5]}")
+
+
+def check_macros(block):
+    """Macros are placed, fixed, inside the core and clear of each other."""
+    core = box_of(block, block.getCoreArea())
+    macros = [inst for inst in block.getInsts() if inst.getMaster().getType().startswith("BLOCK")]
+    illegal = []
+    for inst in macros:
+        box = box_of(block, inst.getBBox())
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            illegal.append(f"{inst.getName()} is {inst.getPlacementStatus()}")
+        if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+            illegal.append(f"{inst.getName()} leaves the core")
+    for index, first in enumerate(macros):
+        for second in macros[index + 1:]:
+            if overlap(box_of(block, first.getBBox()), box_of(block, second.getBBox())) > 1e-6:
+                illegal.append(f"{first.getName()} overlaps {second.getName()}")
+    message = f"{len(macros)} macros, {len(illegal)} illegal"
+    passed(message) if not illegal else fail(f"{message}: {illegal[:5]}")
+
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
@@ -224,6 +256,8 @@ def main():
     odb.read_db(db, database)
     block = db.getChip().getBlock()
     check_tile(block) if level == "abt_tile" else check_top(block)
+    check_supplies(block)
+    check_macros(block)
     print(f"check_floorplan {level}: {'FAIL' if failures else 'PASS'} ({len(failures)} failures)")
     sys.exit(1 if failures else 0)
 

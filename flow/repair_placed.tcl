@@ -11,6 +11,10 @@
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
 
 detailed_placement
+
+# Repair buffers come without supply connections
+global_connect
+
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 1

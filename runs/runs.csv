@@ -5,4 +5,5 @@ tile_place_3,3_place,-5.9,-23.4,,,,6660
 top_place_1,3_3 (failed GPL-0301),,,,,,
 tile_place_4,3_place,-4.6,-9.4,,,,6781
 top_place_2,3_3 (failed GPL-0301),,,,,,
-top_place_3,3_3 (diverged),,,,,,
+top_place_3,3_3 (diverged),,,,0.83,,
+top_place_4,3_4 (resized; detailed placement stopped after 53 min),-2053.4,-1975042.8,,0.43,,3970

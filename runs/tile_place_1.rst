@@ -3,9 +3,9 @@
 .. First placement of the tile
 .. ============================================================================
 
-===================================
+======================================
 Run tile_place_1: first tile placement
-===================================
+======================================
 
 1 Setup
 =======
@@ -32,15 +32,15 @@ unplaced netlist. After detailed placement the SS corner read as follows.
 
 The 283 failing endpoints sit in four units:
 
-======== ========= ==============
-Unit     Endpoints Worst (ps)
-======== ========= ==============
-u_exp    111       −148.3
-u_halfdot 114      −92.1
-u_x_sub  29        −104.6
-u_u_sub  28        −82.0
-u_dp_add 1         −22.9
-======== ========= ==============
+========== ========= ==============
+Unit       Endpoints Worst (ps)
+========== ========= ==============
+u_exp      111       −148.3
+u_halfdot  114       −92.1
+u_x_sub    29        −104.6
+u_u_sub    28        −82.0
+u_dp_add   1         −22.9
+========== ========= ==============
 
 The worst path runs from u_exp/s2_fixed[10] to u_exp/coefficient_a1[14]
 through 28 cells. About 130 ps of it is placement buffers on a fanout-7 net

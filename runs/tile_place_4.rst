@@ -31,18 +31,18 @@ The detailed placement report and the repair hook's report read as follows.
 
 The following table compares it with the previous run.
 
-=================== ============== ==============
-Figure              tile_place_3   tile_place_4
-=================== ============== ==============
-Synthesized cells   52,748         54,286
-Flip-flops          5,165          4,814
-Die                 133.488 x 86.94 133.92 x 88.02
-WNS before repair   −65.5 ps       −44.7 ps
-Placed WNS          −5.9 ps        −4.6 ps
-Placed TNS          −23.4 ps       −9.4 ps
-Utilization         58.1%          58.6%
-SLVT share          0.17%          0.17% (92 of 55,739)
-=================== ============== ==============
+=================== ================ ======================
+Figure              tile_place_3     tile_place_4
+=================== ================ ======================
+Synthesized cells   52,748           54,286
+Flip-flops          5,165            4,814
+Die                 133.488 x 86.94  133.92 x 88.02
+WNS before repair   −65.5 ps         −44.7 ps
+Placed WNS          −5.9 ps          −4.6 ps
+Placed TNS          −23.4 ps         −9.4 ps
+Utilization         58.1%            58.6%
+SLVT share          0.17%            0.17% (92 of 55,739)
+=================== ================ ======================
 
 flow/check_floorplan.py passed on the placed database. The views of the
 top (abstract LEF and SS, TT and FF Liberty) were written from it.

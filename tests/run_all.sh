@@ -36,7 +36,8 @@ flow_steps() {
     --early build/flow/results/asap7/abt_tile/base/3_place.odb --out build/signoff/ci-tile-early
   run_step early_top signoff run signoff/abt_top.toml -j 2 \
     --early build/flow/results/asap7/abt_top/base/1_2_yosys.v --out build/signoff/ci-top-early
-  run_step check_floorplan make check-floorplan
+  run_step check_floorplan openroad -exit -no_init -python flow/check_floorplan.py \
+    abt_tile build/flow/results/asap7/abt_tile/base/3_place.odb
 }
 
 # Mutants take the longest, so they start first

@@ -65,4 +65,3 @@ export PLACE_DENSITY        = 0.66
 export TNS_END_PERCENT      = 100
 export SETUP_SLACK_MARGIN   = 0
 export HOLD_SLACK_MARGIN    = 10
-export SKIP_REPORT_METRICS  = 0

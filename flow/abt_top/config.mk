@@ -94,7 +94,8 @@ export POST_DETAIL_PLACE_TCL = $(ABT_ROOT)/flow/repair_placed.tcl
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export GLOBAL_PLACEMENT_ARGS  = -overflow 0.45
-export PLACE_DENSITY       = 0.85
-export TNS_END_PERCENT     = 100
-export SETUP_SLACK_MARGIN  = 0
-export HOLD_SLACK_MARGIN   = 10
+export PLACE_DENSITY          = 0.85
+
+export TNS_END_PERCENT        = 100
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 10
