@@ -69,4 +69,15 @@ D1   high     A tile that swaps its row buffer on the      Every stage that read
               first beat of a pass computes the last keys  carries its own buffer select. Preloads      previous pass in flight). Bench run
               of the previous pass, still in flight, with  start no earlier than slot 16 of a pass.     workload.
               the new row's D.
+D2   high     At the top's 52% over the open area, with    None yet. A taller band lowers the top's     Run top_place_4. The outline is open until
+              hard-blocked channels, the band is 5.67 um   utilization against limit L17, so the plan   this is settled (RTL freeze waits for it).
+              high. Global placement diverges below an     needs the same review before the outline
+              overflow of 0.4 and legalization did not     changes.
+              finish in 53 minutes.
+D3   high     cfg_c leaves one register for all 16 tiles   None yet. Per-column copies of cfg_c, as     Run top_place_4.
+              with no repeater, 2.5 ns of wire delay at    the V broadcast has, are the planned fix.
+              global placement.
+D4   medium   The tile synthesizes to 54,286 cells, twice  W stays 32, because W = 16 breaks limit      Record runs/cell_count.rst.
+              the 26,000 estimate, and the die grows from  L1. The outline is derived from the trial
+              about 165,000 to 243,860 um².                netlist.
 ==== ======== ============================================ ============================================ ============================================

@@ -98,7 +98,7 @@ Special values take precedence, in this order:
    of both signs make the half-dot NaN, otherwise it is that infinity.
 
 The result of a half-dot is never subnormal and never overflows, since
-|S · 2^(emax − 46)| lies between 2^-44 and 2^30.
+the magnitude of S · 2^(emax − 46) lies between 2^-44 and 2^30.
 
 2.3 Score pipeline
 ------------------
@@ -161,7 +161,7 @@ are arithmetic and round toward negative infinity.
    rounding raises the exponent by one).
 
 The special inputs are: NaN gives the canonical NaN, +infinity gives
-+infinity and −infinity gives +0. A large |u| needs no special case,
++infinity and −infinity gives +0. A large magnitude of u needs no special case,
 because the saturated U gives n = 369 (infinity) or n = −370 (+0).
 
 The coefficients interpolate g(s) = 2^((i + s) / 16) at s = 0, 1/2 and 1:
@@ -174,7 +174,7 @@ and the RTL holds the same constants.
 .. include:: exp2_table.rst
 
 The largest relative error of P against exp(u) over the finite normal
-results is 0.0041 (2^-7.91), near |u| = 87, measured by the model's unit
+results is 0.0041 (2^-7.91), near u = 87, measured by the model's unit
 test over every FP32 exponent. About 4.3e-4 of it comes from the rounded
 log2 e constant.
 
@@ -487,10 +487,10 @@ response, counted in the slower clock.
 ============ ============================================== ========================
 Reset        Clears                                         Minimum low time
 ============ ============================================== ========================
-core_rst_n   job, sequencer, buffer states (SRAM contents kept, tile row
-             buffers overwritten, so a preload follows every reset),       32 core_clk periods and
-             fill port, tiles, merge, output FIFO,          4 ring_clk periods
-             framing error, acknowledge
+core_rst_n   job, sequencer, buffer states, fill port,      32 core_clk periods and
+             tiles and their row buffers, merge, output     4 ring_clk periods
+             FIFO, framing error, acknowledge (SRAM
+             contents kept)
 ring_rst_n   ring registers, request, pending, sticky bits  8 ring_clk periods and
              (holding register kept)                        32 core_clk periods
 ============ ============================================== ========================
@@ -500,6 +500,9 @@ A ring reset takes effect at the fourth ring_clk edge after ring_rst_n
 falls. After ring_rst_n rises, ring words are ignored at edges one to three,
 and the fourth edge is the first that takes a word, so a ring master must
 wait four ring_clk periods.
+
+A core reset overwrites the tiles' row buffers, because every clock gate
+is open during reset, so the row preload is repeated after every reset.
 
 No port accepts a transfer while the logic behind it is in reset:
 fill_ready and out_valid fall at the fourth core_clk edge after core_rst_n
