@@ -130,7 +130,7 @@ $(STAMPS)/tile_final.done: $(STAMPS)/tile_final.hash $(STAMPS)/tile_route.done
 views-tile-final: $(STAMPS)/tile_views_final.done
 
 $(STAMPS)/tile_views_final.hash: $(STAMPS)/tile_final.hash FORCE
-	@$(STAMP) $@ $(STAMPS)/tile_final.hash flow/abt_tile/views.tcl constraints/abt_tile_func.sdc
+	@$(STAMP) $@ $(STAMPS)/tile_final.hash flow/abt_tile/views.tcl flow/abstract_obs.py constraints/abt_tile_func.sdc
 
 $(STAMPS)/tile_views_final.done: $(STAMPS)/tile_views_final.hash $(STAMPS)/tile_final.done
 	mkdir -p $(TILE_VIEWS_FINAL)

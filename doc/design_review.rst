@@ -98,4 +98,10 @@ D7   medium   The t capture register selects between t     The select has one co
               token, and the merge's skip registers take   own copy of the core reset register, each
               the core reset across the die: -57 ps at     loaded from the same next value as the
               placement (run top_place_11).                original.
+D8   high     Over the tiles the top had only M7, since    The tile's abstract gives M5 and M6 as       Runs top_route_1, top_route_2 and
+              the abstract blocked M1 to M6, and the       routed. Row channels are cut from 5.94 to    top_place_17 (runs/top_route_1.rst).
+              band's 10.8 um held 670 horizontal tracks    2.16 um, and the band takes the 15.12 um     Global routing of the top (run
+              against 2,240 to 3,310 nets across each      inside the frozen outline (25.92 um).        top_route_3: overflow 779,699, still
+              cut: global routing overflowed (1.73         Top utilization falls to 18.4%               open).
+              million after one iteration).                (synthesized, listed open).
 ==== ======== ============================================ ============================================ ============================================

@@ -122,6 +122,10 @@ east column     u_merge, u_output_fifo            1,375 um²     17.28 um wide
 band            all other top logic               2,511 um²     10.8 um high
 =============== ================================= ============= ===============
 
+Since the outline was frozen, the band takes the height that the SRAM row
+and the tile array leave, 25.92 um, which is more than the 10.8 um that
+its cells need (section 3.3).
+
 The strip and the column span the height of the tile array, and the band
 spans the core's width under the SRAM row. The west strip is held to its
 minimum of 2.16 um, which is more than the ring needs, to leave room for
@@ -155,11 +159,17 @@ the global placer counts a blockage over a macro twice (run top_place_1).
 
 The tiles are placed R0, tile i in row i / 4 and column i % 4, row 0 under
 the band. Channels between columns are 4.32 um, which carries the scan
-wires and the H-tree branches. Channels under each tile row are 5.94 um (22
-rows), because each carries the results of its four tiles east to the merge
-column on M4 and M6 (132 wires against 123 M4 and 92 M6 tracks). The
-channel under row 3 also carries the scan pins' wires. Both widths are
-within the 12 um limit.
+wires and the H-tree branches. Channels under each tile row are 2.16 um (8
+rows). They were 5.94 um (22 rows), so that each could carry the results
+of its four tiles east to the merge column on M4 and M6 alone (132 wires
+against 123 M4 and 92 M6 tracks). Global routing then overflowed in the
+band (runs top_route_1 and top_route_2, runs/top_route_1.rst). The tile's
+abstract now gives its routed M5 and M6 as they are, so that the results
+and the band's nets can use the 459 M6 tracks that are free across every
+tile, and the channels keep only the rows that their buffers need. The
+15.12 um gained goes to the band inside the frozen outline. The channel
+under row 3 also carries the scan pins' wires. Both widths are within the
+12 um limit.
 
 The channels carry soft placement blockages, which admit only buffers.
 flow/abt_top/regions.tcl keeps the top's own logic out of them and moves
@@ -178,20 +188,26 @@ aspect ratio outside 0.4 to 2.5 are not considered. The tile keeps the
 width of the first derivation (133.92 um), on which it is hardened. With
 the wider east column that width also gives an outline of 1.304:1.
 
+The outline was fixed at RTL freeze (commit 8d2f55a), and the script now
+keeps it: it checks that the derived die width is the frozen one, and gives
+the band the height left under the frozen die, failing if that is less
+than the band's own derivation.
+
 The following table gives the result.
 
 ======================== ==================================
 Quantity                 Value
 ======================== ==================================
 Tile die                 133.92 x 88.02 um
-Array                    548.64 x 375.84 um
+Array                    548.64 x 360.72 um (375.84 um until run top_place_16)
 Top die                  572.4 x 439.02 um (251,295 um²)
 Top core                 568.08 x 434.7 um, 2.16 um margin
 Aspect ratio             1.304
 Top cell area with scan  3,994 um²
-Top open area            13,442 um²
-Top utilization          29.7% synthesized, 41.4% placed
-Channel windows          873 um²
+Band                     25.92 um high (10.8 um until run top_place_16)
+Top open area            21,737 um² (13,442 um² until run top_place_16)
+Top utilization          18.4% synthesized (29.7% before, 41.4% placed in run top_place_11)
+Channel windows          317 um² (873 um² before)
 ======================== ==================================
 
 The top's cells fill much less of the open area than the 52% start of the

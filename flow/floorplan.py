@@ -29,11 +29,22 @@ TOP_MARGIN_X  = 2.16
 TOP_MARGIN_Y  = 2.16
 
 COLUMN_CHANNEL = 4.32   # between tile columns
-ROW_CHANNEL    = 5.94   # between tile rows and below the last row
+# Between tile rows and below the last row. The channels were 5.94 um, to
+# carry each row's results east on M4 and M6 alone. Once the tile's
+# abstract gave the top its free M5 and M6 tracks (flow/abstract_obs.py),
+# global routing still overflowed, almost all of it horizontally in the
+# 10.8 um band (run top_route_2). The channels are therefore cut to the
+# eight rows that their buffers need, and the band takes the height.
+ROW_CHANNEL    = 2.16
 PIN_CHANNEL    = 11.016 # beside each SRAM's pin edge
 SRAM_HALO      = 1.08
 TIER_GAP       = 2.16
 WINDOW_WIDTH   = 4.32   # reserved sites for clock buffers and repeaters
+
+# The outline is fixed at RTL freeze (commit 8d2f55a). Inside it, the band
+# takes whatever height the SRAM row and the tile array leave, which must
+# not be less than the height that its cells need.
+FROZEN_DIE = (572.4, 439.02)
 
 # The tile is hardened on the width that the first derivation chose. The
 # search below still reports the best width, but the tile keeps its own
@@ -364,6 +375,16 @@ def main():
     print(f"floorplan: nearest {ASPECT_TARGET}:1 with a tile {best[1]['tile_width']} um wide, "
           f"aspect {best[1]['die_width'] / best[1]['die_height']:.4f}")
     plan = outline(TILE_WIDTH, tile_core, regions, sizes)
+    if FROZEN_DIE is not None:
+        if abs(plan["die_width"] - FROZEN_DIE[0]) > 1e-6:
+            raise SystemExit(f"floorplan: die width {plan['die_width']} um differs from the frozen {FROZEN_DIE[0]} um")
+        core_height = round(FROZEN_DIE[1] - 2 * TOP_MARGIN_Y, 4)
+        band = round(core_height - plan["sram_height"] - plan["array_height"], 4)
+        if band < plan["band"] - 1e-6:
+            raise SystemExit(f"floorplan: the frozen outline leaves the band {band} um, "
+                             f"less than the {plan['band']} um that its cells need")
+        print(f"floorplan: frozen outline, band {band} um (its cells need {plan['band']} um)")
+        plan.update(band=band, core_height=core_height, die_height=FROZEN_DIE[1])
     srams, tiles, blockages, windows = place_top(plan)
 
     arguments.out.mkdir(parents=True, exist_ok=True)

@@ -37,3 +37,7 @@ top_cts_6,4_1 (stopped; setup repair stalled),,,,,,
 top_cts_7,4_1 (failed DPL-0036; band 81%),-116.2,,-169.9,,,
 top_cts_8,4_cts,-223.5,-156590.3,-151.0,,,
 top_route_1,5_1_grt (stopped in extra overflow iterations 14 of 30 after 2 h 30 min),,,,,,
+top_route_2,5_1_grt (one iteration on the shapes abstract; stopped by design),,,,1733682,,
+top_place_17,3_place,12.9,0,,,,
+top_cts_9,4_cts,-157.1,-72119.6,-166.0,,,
+top_route_3,5_1_grt (one iteration check),,,,779699,,

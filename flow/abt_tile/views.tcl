@@ -37,6 +37,19 @@ set_clock_latency -source 0 [all_clocks]
 
 report_clock_latency -digits 1
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+# The abstract blocks M1 to M4 over the whole tile and gives M5 and M6
+# as routed, so that the top can use their free tracks (flow/abstract_obs.py).
+# With every layer bloated, global routing at the top found horizontal room
+# only in the 5.94 um row channels and the band, and stayed congested
+# (run top_route_1).
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/${design}_bloated.lef
+  write_abstract_lef $views/${design}_shapes.lef
+  if {[catch {exec python3 [file dirname [info script]]/../abstract_obs.py \
+                 --bloated $views/${design}_bloated.lef --shapes $views/${design}_shapes.lef \
+                 --layers M5,M6 --out $views/$design.lef} message]} {
+    puts stderr $message
+    exit 1
+  }
+  puts $message
 }

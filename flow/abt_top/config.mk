@@ -97,7 +97,10 @@ export POST_DETAIL_PLACE_TCL = $(ABT_ROOT)/flow/abt_top/repair_placed.tcl
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export GLOBAL_PLACEMENT_ARGS  = -overflow 0.45
-export PLACE_DENSITY          = 0.85
+# The band is 25.92 um high since the row channels were cut, and global
+# routing is short of horizontal tracks there (run top_route_2), so its
+# cells are spread over its height rather than packed at 85%.
+export PLACE_DENSITY          = 0.65
 
 export TNS_END_PERCENT        = 100
 export SETUP_SLACK_MARGIN     = 0
@@ -133,6 +136,16 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export GDS_ALLOW_EMPTY = fakeram.*
 
 export PRE_GLOBAL_ROUTE_TCL = $(ABT_ROOT)/flow/abt_top/grt_pre.tcl
+
+# The present floorplan does not route: after one iteration global routing
+# still overflows by 779,699, on M7 over the tiles and horizontally at the
+# band's centre (run top_route_3, runs/top_route_1.rst). So that the layout
+# and its sign-off figures exist, routing goes on with the overflow, five
+# overflow iterations, no repair at global routing, and three detailed
+# routing iterations, leaving the violations for sign-off to count.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR      = 1
+export DETAILED_ROUTE_END_ITERATION = 3
 export ADDITIONAL_GDS       = $(WORK_HOME)/results/asap7/abt_tile/base/6_final.gds
 export PRE_FINAL_REPORT_TCL = $(ABT_ROOT)/flow/abt_top/final_pre.tcl
 export SKIP_REPORT_METRICS  = 1

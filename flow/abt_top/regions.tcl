@@ -28,6 +28,11 @@ proc abt_repair_buffer {inst} {
   return [expr {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && ![regexp {^_|\$} $leaf]}]
 }
 
+proc abt_overlaps {box x y width height} {
+  lassign $box x1 y1 x2 y2
+  return [expr {$x < $x2 && $x + $width > $x1 && $y < $y2 && $y + $height > $y1}]
+}
+
 proc abt_distance {box x y width height} {
   lassign $box x1 y1 x2 y2
   set dx [expr {max(0, $x1 - $x, $x + $width - $x2)}]
@@ -307,9 +312,12 @@ proc abt_legalize {args} {
       continue
     }
     lassign [$inst getLocation] x y
+    # A cell that only reaches into a channel counts too: with channels of
+    # eight rows, buffers in the windows stuck out into the channels, and
+    # behind the walls 20 of them found no site (run top_place_17).
     set inside 0
     foreach box $channels {
-      if {[abt_distance $box $x $y [$master getWidth] [$master getHeight]] == 0} {
+      if {[abt_overlaps $box $x $y [$master getWidth] [$master getHeight]]} {
         set inside 1
         break
       }
@@ -333,10 +341,17 @@ proc abt_legalize {args} {
     set region [expr {[string match "u_ring*" $name] ? "west" :
                       ([string match "u_merge*" $name] || [string match "u_output_fifo*" $name]) ? "east" : "band"}]
     lassign [dict get $::abt_region_boxes $region] x1 y1 x2 y2
+    # A cell put on the region's very edge lies outside its rows, which
+    # start two rows in from a tile, so it goes 1 um inside.
+    set inset 1000
     set master [$inst getMaster]
     lassign [$inst getLocation] x y
-    $inst setLocation [expr {min(max($x, $x1), $x2 - [$master getWidth])}] \
-      [expr {min(max($y, $y1), $y2 - [$master getHeight])}]
+    set new_x [expr {min(max($x, $x1 + $inset), $x2 - $inset - [$master getWidth])}]
+    set new_y [expr {min(max($y, $y1 + $inset), $y2 - $inset - [$master getHeight])}]
+    if {[llength $strays] <= 100} {
+      puts "regions: [$inst getName] ([$master getName]) from ($x $y) to $region ($new_x $new_y)"
+    }
+    $inst setLocation $new_x $new_y
   }
   foreach inst $residents {
     $inst setPlacementStatus FIRM
@@ -346,13 +361,32 @@ proc abt_legalize {args} {
     lappend walls [odb::dbBlockage_create $block {*}$box]
   }
 
-  $legalize {*}$args
+  set failed [catch {$legalize {*}$args} message]
 
   foreach wall $walls {
     odb::dbBlockage_destroy $wall
   }
   foreach inst $residents {
     $inst setPlacementStatus PLACED
+  }
+  # Behind the walls a single tie cell found no site (run top_place_17).
+  # The strays are in their regions by now, so the last pass runs without
+  # the walls, and any cell that it puts into a channel is counted.
+  if {$failed} {
+    puts "regions: legalization behind the walls failed ($message), legalizing again without them"
+    $legalize {*}$args
+    set left 0
+    foreach inst $strays {
+      set master [$inst getMaster]
+      lassign [$inst getLocation] x y
+      foreach box $channels {
+        if {[abt_overlaps $box $x $y [$master getWidth] [$master getHeight]]} {
+          incr left
+          break
+        }
+      }
+    }
+    puts "regions: $left of the moved cells are back in the channels"
   }
   puts "regions: [llength $strays] logic cells moved back and legalized"
 }

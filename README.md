@@ -56,7 +56,7 @@ been measured so far.
 | Tile utilization | 58% start | 58.6% placed, 63.1% routed | tile_place_4, flow/metrics/utilization.py on the routed tile |
 | Top utilization | 52% start | 29.7% synthesized, 41.4% placed | flow/floorplan.py, top_place_11 (open) |
 | Outline aspect ratio | about 1.3:1 | 1.304 (572.4 x 439.02 um) | flow/floorplan.py derivation |
-| Channels between tiles | ≤ 12 um | 4.32 and 5.94 um | flow/floorplan.py derivation |
+| Channels between tiles | ≤ 12 um | 4.32 and 2.16 um | flow/floorplan.py derivation (row channels 5.94 um until run top_place_16) |
 | Tile cells (estimate 26,000) | locked 52,000 planned | 54,286 | tile synthesis, runs/cell_count.rst |
 | Top own cells (estimate 16,000) | locked 32,000 planned | 23,895 | top synthesis of run top_place_16 |
 | Flip-flops behind clock gates | ≥ 92% | tile 99.94%, top 95.89%, block 99.60% (placed) | flow/metrics/gated_share.py |
