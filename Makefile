@@ -305,7 +305,7 @@ measure: $(STAMPS)/top_final.done power-runs
 	bash flow/metrics/final.sh
 	bash tests/scan/run.sh abt_tile $(TILE_RESULTS)/scan_chains.txt $(TILE_RESULTS)/6_final.odb
 	bash tests/scan/run.sh abt_top $(TOP_RESULTS)/scan_chains.txt $(TOP_RESULTS)/6_final.odb \
-	  --abstract abt_tile=$(TILE_RESULTS)/scan_chains.txt
+	  $(TILE_RESULTS)/6_final.v --abstract abt_tile=$(TILE_RESULTS)/scan_chains.txt
 	bash tests/reset/run.sh
 	bash tests/coverage/run.sh
 

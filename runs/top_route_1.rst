@@ -162,5 +162,5 @@ not a shortage of tracks in a column; its cause has not been found.
 
 To have a layout and sign-off figures for this floorplan, routing goes on
 with its overflow (flow/abt_top/config.mk): five overflow iterations with
--allow_congestion, no repair at global routing, and three detailed routing
-iterations.
+-allow_congestion, no repair at global routing, and detailed routing
+ended by -droute_end_iter 1 (DETAILED_ROUTE_END_ITERATION).
