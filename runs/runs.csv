@@ -41,3 +41,4 @@ top_route_2,5_1_grt (one iteration on the shapes abstract; stopped by design),,,
 top_place_17,3_place,12.9,0,,,,
 top_cts_9,4_cts,-157.1,-72119.6,-166.0,,,
 top_route_3,5_1_grt (one iteration check),,,,779699,,
+top_route_4,5_1_grt (stopped after 63 min; rounds of NDR removal),,,,,,

@@ -4,7 +4,7 @@
 .. ============================================================================
 
 =====================================================================
-Runs top_route_1 to top_route_4: routing room at the top
+Runs top_route_1 to top_route_5: routing room at the top
 =====================================================================
 
 1 Runs
@@ -164,3 +164,10 @@ To have a layout and sign-off figures for this floorplan, routing goes on
 with its overflow (flow/abt_top/config.mk): five overflow iterations with
 -allow_congestion, no repair at global routing, and detailed routing
 ended by -droute_end_iter 1 (DETAILED_ROUTE_END_ITERATION).
+
+Run top_route_4 was stopped after 63 minutes in global routing. With
+-allow_congestion the router, still overflowing after its five
+iterations, took the tree's non-default rule off a few clock nets
+(GRT-0273) and routed everything again: four rounds had freed 18 of the
+106 nets with the rule. Run top_route_5 takes the rule off every net before
+global routing (flow/abt_top/grt_pre.tcl).

@@ -14,3 +14,17 @@ read_sdc $::env(ABT_TOP_FLOW_SDC)
 # Set in the flow constraints, the limit stalled the tree stage's setup
 # repair (run top_cts_5), so it joins here.
 set_max_transition 320 [current_design]
+
+# The tree's nets carry the tree builder's double-spacing rule. With the
+# present overflow, global routing drops it a few nets at a time and routes
+# everything again after each drop: four rounds of five iterations had
+# freed 18 of the 106 nets with it after an hour (run top_route_4). It is
+# taken off every net here instead.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "grt_pre: non-default rule taken off $ndr_nets nets"

@@ -1,0 +1,32 @@
+# ============================================================================
+# global_route_congested.tcl
+# Global routing of the top that keeps its result while it overflows
+# ============================================================================
+#
+# Run inside the flow's environment:
+#   make -C $FLOW_HOME DESIGN_CONFIG=flow/abt_top/config.mk ... run \
+#     RUN_SCRIPT=flow/abt_top/global_route_congested.tcl RUN_LOG_NAME_STEM=5_1_grt
+#
+# The stock stage routes with GLOBAL_ROUTE_ARGS, which may allow congestion,
+# but its last incremental route after power recovery does not, and it
+# stopped with GRT-0116 after 35 minutes without writing the database (run
+# top_route_5). This stage routes once, with the same hook and arguments,
+# times the result with global-routing parasitics, and writes the stage's
+# database, SDC and guides for detailed routing. It runs no repair.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+source_step_tcl PRE GLOBAL_ROUTE
+
+log_cmd pin_access
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+set_propagated_clock [all_clocks]
+log_cmd estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -46,22 +46,22 @@ been measured so far.
 | Mutants in the tile, control | 70% | 75% (15 of 20) | tile_signoff_1 |
 | Line and branch coverage | 90% | 100% and 100% with 22 elaboration-only points excluded (96.4% and 97.0% without) | tests/coverage/run.sh |
 | Reset leaves no control output unknown | none | 0 unknown in 51,301 checks, RTL and netlist form | tests/reset/run.sh |
-| Scan shift through every chain | pass | tile 4 chains of 1,202 pass (stitched placement); top 17 chains pass on a stitched copy with tile shift models | tests/scan/run.sh |
+| Scan shift through every chain | pass | tile 4 chains of 1,202 pass (stitched placement); top 17 of 17 chains pass on the tree database of run top_cts_9, with tile shift models | tests/scan/run.sh |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile_signoff_1 |
 | Tile setup and hold, routed | ≥ 0 | +1.8 ps setup at SS, +3.2 ps hold at FF | tile_signoff_1 |
 | Tile static IR drop | 0.3% | 0.179% VDD, 0.200% VSS | tile_signoff_1 |
 | Tile insertion and port skew | 300 ps share | 274 ps mean at SS, port registers within 27 ps of it | tile_signoff_1 |
-| Top setup WNS at SS, placed | ≥ −42 ps | +4.6 ps, TNS 0 | top_place_16 |
-| Top after the clock tree | ≥ 0 setup and hold | −223.5 ps setup, −151.0 ps hold (flow's own figures) | top_cts_8 (open) |
+| Top setup WNS at SS, placed | ≥ −42 ps | +12.9 ps, TNS 0 (25.92 um band) | top_place_17 |
+| Top after the clock tree | ≥ 0 setup and hold | −157.1 ps setup, −166.0 ps hold (flow's own figures) | top_cts_9 (open) |
 | Tile utilization | 58% start | 58.6% placed, 63.1% routed | tile_place_4, flow/metrics/utilization.py on the routed tile |
-| Top utilization | 52% start | 29.7% synthesized, 41.4% placed | flow/floorplan.py, top_place_11 (open) |
+| Top utilization | 52% start | 18.4% synthesized (band 25.92 um since run top_place_17) | flow/floorplan.py (open) |
 | Outline aspect ratio | about 1.3:1 | 1.304 (572.4 x 439.02 um) | flow/floorplan.py derivation |
 | Channels between tiles | ≤ 12 um | 4.32 and 2.16 um | flow/floorplan.py derivation (row channels 5.94 um until run top_place_16) |
 | Tile cells (estimate 26,000) | locked 52,000 planned | 54,286 | tile synthesis, runs/cell_count.rst |
 | Top own cells (estimate 16,000) | locked 32,000 planned | 23,895 | top synthesis of run top_place_16 |
 | Flip-flops behind clock gates | ≥ 92% | tile 99.94%, top 95.89%, block 99.60% (placed) | flow/metrics/gated_share.py |
 | SLVT share | ≤ 28% | tile 0.16%, top 0.11% (placed) | flow/metrics/vt_share.py |
-| Clock insertion, skew | 595 ps, 100 ps | not measured flat; tile pins at 431 to 451 ps at the tree stage, about 770 ps with the tile's own | top_cts_8 (open) |
+| Clock insertion, skew | 595 ps, 100 ps | not measured flat; tile pins at 431 to 450 ps at the tree stage, about 770 ps with the tile's own | top_cts_9 (open) |
 | Power ratios idle, partial | ≤ 15%, ≤ 65% | tile 1.7% and 48.9% of 23.68 mW; top not measured | sign-off power runs of the tile (open for the top) |
 | Top static IR drop | 1.7% | not measured | — |
 
