@@ -42,3 +42,5 @@ top_place_17,3_place,12.9,0,,,,
 top_cts_9,4_cts,-157.1,-72119.6,-166.0,,,
 top_route_3,5_1_grt (one iteration check),,,,779699,,
 top_route_4,5_1_grt (stopped after 63 min; rounds of NDR removal),,,,,,
+top_route_5,5_1_grt (failed GRT-0116 at the incremental route after power recovery; 35 min),,,,540179,,
+top_route_6,5_1_grt (own stage; detailed routing started),-672.8,-603515.9,-316.7,540179,,

@@ -171,3 +171,55 @@ iterations, took the tree's non-default rule off a few clock nets
 (GRT-0273) and routed everything again: four rounds had freed 18 of the
 106 nets with the rule. Run top_route_5 takes the rule off every net before
 global routing (flow/abt_top/grt_pre.tcl).
+
+Run top_route_5 routed with every rule taken off (106 nets) and ended its
+five overflow iterations in 29 minutes with the following figures:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1366632        562352           41.15%            13 /  2 / 45603
+   M3             1584637        697500           44.02%             2 / 18 / 42100
+   M4             1236302        602013           48.69%            11 /  3 / 62777
+   M5             1975128        827397           41.89%             3 / 11 / 88991
+   M6             2405440        932195           38.75%            15 /  4 / 86029
+   M7             3100848        981512           31.65%             4 / 10 / 214679
+   Total         11668987       4602969           39.45%            48 / 48 / 540179
+
+The stock stage then runs power recovery and an incremental route, which
+does not take -allow_congestion, and stopped there:
+
+::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+It had written no database. Run top_route_6 uses the project's own stage
+(flow/abt_top/global_route_congested.tcl), which routes once with the same
+hook and arguments and writes the stage's database.
+
+7 Run top_route_6
+=================
+
+The own stage routed in 19 minutes (pin access 5 minutes before it) to
+the same figures as run top_route_5, total overflow 540,179 and 2,880,924
+um of wire, and wrote the stage's database. Timed with global-routing
+parasitics and both corners loaded, as the stage prints:
+
+::
+
+   worst slack max -672.8
+   worst slack min -316.7
+   tns max -603515.9
+
+Setup is 516 ps worse than after the tree (−157.1 ps), since the detours
+around the overflow lengthen the band's nets. The paths were not read.
+
+.. image:: top_route_6_congestion.png
+
+The picture is flow/diag/congestion_map.py on the stage's report, in bins
+of 1.5 um: horizontal overflow red, vertical blue, each on a logarithmic
+scale up to its largest bin (71 and 59). The report holds only the
+router's first 20,000 entries (33,075 horizontal and 26,121 vertical
+overflow of the 540,179). They lie at the centre of the SRAM row and the
+band, around the V macros and the fill port, in the SRAM pin channels,
+and vertically over the top of tile row 0 and over each tile.

@@ -27,8 +27,11 @@ coverage runs in CI from here on.
 
 The tile is signed off: its whole `signoff run` on the routed tile ends
 SIGNOFF PASS (run tile_signoff_1). The top is placed within its placed
-target and has its clock trees (run top_cts_8), but its routing, GDS,
-views and sign-off run are not done, so the block is not signed off. Open
+target (run top_place_17) and has its clock trees (run top_cts_9), but it
+does not route: global routing still overflows by 540,179 after five
+iterations (run top_route_5), horizontally at the band's centre and on M7
+over the tiles (runs/top_route_1.rst, design review D8). Its GDS, views and
+sign-off run are therefore not done, and the block is not signed off. Open
 items are listed with their figures in signoff/pending. Every figure below
 names the run or script that measured it.
 
