@@ -363,13 +363,12 @@ neighbours.
 7 Open items
 ============
 
-The top has no legal placement yet. Its detailed placement did not finish
-in 53 minutes from a global placement stopped at an overflow of 0.45
-(run top_place_4), because the open rows at 52% are a 5.67 um band, two
-strips and small windows. A taller band, at a lower top utilization, needs
-the plan's review. The clock tree, routing and sign-off of both levels have
-not been run. The SRAM pin channels are hard-blocked, so hold buffers on the macro inputs
-must sit in the band, and the band's height (5.67 um) leaves little room
-for them. The congestion of the band and the SRAM channels has not been
-measured. The power grid was built but not analysed, and the bump feed
-points are not yet in the sign-off configuration.
+The top is placed (run top_place_17) and has its clock trees (run
+top_cts_9), but it does not route. After five iterations global routing
+still overflows by 540,179 (run top_route_5). The horizontal overflow lies
+at the centre of the SRAM row and the band, around the V macros and the
+fill port, and the vertical overflow on M7 over the tiles
+(runs/top_route_1.rst). The M7 overflow is not explained by the nets that
+cross each tile column (544 to 794 against about 2,000 tracks), and its
+cause has not been traced. The power grid of the top has not been
+analysed, since there is no routed database.

@@ -223,3 +223,10 @@ router's first 20,000 entries (33,075 horizontal and 26,121 vertical
 overflow of the 540,179). They lie at the centre of the SRAM row and the
 band, around the V macros and the fill port, in the SRAM pin channels,
 and vertically over the top of tile row 0 and over each tile.
+
+Detailed routing started from this database at 20:09 with 12 threads
+(-droute_end_iter 1). Its first iteration reported
+"Completing 10% with 3510 violations." after 13 minutes, and had not
+reported 20% when this landed 50 minutes later, part of that time at the
+lowest priority beside a CI run. It had written no database, so there is
+no routed top, GDS or sign-off run.

@@ -33,7 +33,9 @@ iterations (run top_route_5), horizontally at the band's centre and on M7
 over the tiles (runs/top_route_1.rst, design review D8). Its GDS, views and
 sign-off run are therefore not done, and the block is not signed off. Open
 items are listed with their figures in signoff/pending. Every figure below
-names the run or script that measured it.
+names the run or script that measured it. Detailed routing of the
+congested top (run top_route_6) was started to have a first layout and was
+still in its first iteration when this landed.
 
 The following table gives the targets of the specification against what has
 been measured so far.
@@ -56,6 +58,7 @@ been measured so far.
 | Tile insertion and port skew | 300 ps share | 274 ps mean at SS, port registers within 27 ps of it | tile_signoff_1 |
 | Top setup WNS at SS, placed | ≥ −42 ps | +12.9 ps, TNS 0 (25.92 um band) | top_place_17 |
 | Top after the clock tree | ≥ 0 setup and hold | −157.1 ps setup, −166.0 ps hold (flow's own figures) | top_cts_9 (open) |
+| Top global routing | no overflow | 540,179 after five iterations; setup −672.8 ps, hold −316.7 ps at global routing (flow's own figures) | top_route_5, top_route_6, runs/top_route_6_congestion.png (open) |
 | Tile utilization | 58% start | 58.6% placed, 63.1% routed | tile_place_4, flow/metrics/utilization.py on the routed tile |
 | Top utilization | 52% start | 18.4% synthesized (band 25.92 um since run top_place_17) | flow/floorplan.py (open) |
 | Outline aspect ratio | about 1.3:1 | 1.304 (572.4 x 439.02 um) | flow/floorplan.py derivation |
