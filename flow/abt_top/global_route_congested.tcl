@@ -19,7 +19,31 @@ load_design 4_cts.odb 4_cts.sdc
 source_step_tcl PRE GLOBAL_ROUTE
 
 log_cmd pin_access
+
+# The global router reads a block master's obstructions more widely than
+# they lie: it halves the layer above a blocked M4 or M6 over the block's
+# whole obstruction, and blocks the top routing layer (M7) and M5 wherever
+# M6 is blocked (flow/diag/grt_macro_obs.py: M5 53% blocked over a block
+# whose M4 is blocked, M5 and M7 fully blocked under an M6 obstruction).
+# Over the tiles, whose abstract gives M6 as routed, that took most of M5
+# and M7, the layers that carry the spines. For the route only, every block
+# master is read as a core cell, whose obstructions each block their own
+# layer; the masters are restored before the database is written, so
+# detailed routing sees the blocks as they are.
+set abt_block_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isBlock]} {
+      lappend abt_block_masters $master [$master getType]
+      $master setType CORE
+    }
+  }
+}
+puts "global_route_congested: [expr {[llength $abt_block_masters] / 2}] block masters read as core cells for the route"
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+foreach {master type} $abt_block_masters {
+  $master setType $type
+}
 
 set_propagated_clock [all_clocks]
 log_cmd estimate_parasitics -global_routing
