@@ -11,8 +11,9 @@
 # but its last incremental route after power recovery does not, and it
 # stopped with GRT-0116 after 35 minutes without writing the database (run
 # top_route_5). This stage routes once, with the same hook and arguments,
-# times the result with global-routing parasitics, and writes the stage's
-# database, SDC and guides for detailed routing. It runs no repair.
+# times the result with global-routing parasitics, repairs unless
+# SKIP_INCREMENTAL_REPAIR is set, and writes the stage's database, SDC and
+# guides for detailed routing.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
@@ -50,6 +51,43 @@ log_cmd estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# Repair on global-routing parasitics, as the stock stage runs it: each
+# repair is legalized and its nets routed again incrementally, on the
+# capacities of the first route. The clock gates are held, as after the
+# tree, so that no gated branch is split.
+if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
+  set incremental_args {}
+  if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
+    lappend incremental_args -allow_congestion
+  }
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  set_dont_touch $clock_gates
+
+  repair_design_helper
+  log_cmd global_route -start_incremental
+  log_cmd detailed_placement
+  log_cmd global_route -end_incremental {*}$incremental_args \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+  log_cmd estimate_parasitics -global_routing
+  repair_timing_helper
+  log_cmd global_route -start_incremental
+  log_cmd detailed_placement
+  log_cmd global_route -end_incremental {*}$incremental_args \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+  unset_dont_touch $clock_gates
+  check_placement -verbose
+  global_connect
+  log_cmd estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
