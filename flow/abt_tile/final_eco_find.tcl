@@ -121,6 +121,76 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_
 }
 puts "final_eco: $swapped input buffers swapped to RVT"
 
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+# A rebuild of the tile ended 1.7 ps short of setup at SS on three
+# endpoints in the half-dot exponent stage (sign-off slack check, rebuild of
+# 24 December), where the first build had passed. The combinational cells
+# of every path within setup_margin of zero step one Vt faster (RVT to LVT,
+# LVT to SLVT), which changes no footprint and no wire. A round whose
+# swaps bring the worst hold slack under hold_floor is taken back, and the
+# search stops there.
+set setup_margin 2.0
+set hold_floor 1.0
+set setup_swapped 0
+
+proc worst_path_slack {kind} {
+  set paths [find_timing_paths -path_delay $kind -group_path_count 1]
+  return [expr {[llength $paths] == 0 ? 1e9 : [get_property [lindex $paths 0] slack]}]
+}
+
+for {set round 0} {$round < 5} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_margin]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set round_swaps {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set pin_name [get_full_name $pin]
+      set name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [dict exists $round_swaps $name]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF|ICG|DLL|DHL)} $master]
+          || ![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> base flavour]} {
+        continue
+      }
+      set faster [$db findMaster ${base}_ASAP7_75t_[expr {$flavour eq "R" ? "L" : "SL"}]]
+      if {$faster eq "NULL"} {
+        continue
+      }
+      dict set round_swaps $name [list $master [$faster getName]]
+      $inst swapMaster $faster
+    }
+  }
+  if {[dict size $round_swaps] == 0} {
+    break
+  }
+  if {[worst_path_slack min] < $hold_floor} {
+    dict for {name pair} $round_swaps {
+      [$block findInst $name] swapMaster [$db findMaster [lindex $pair 0]]
+    }
+    puts "final_eco: setup round $round taken back, its [dict size $round_swaps] swaps broke the hold floor"
+    break
+  }
+  dict for {name pair} $round_swaps {
+    puts $swaps "swap [list $name] [lindex $pair 1]"
+  }
+  incr setup_swapped [dict size $round_swaps]
+  puts [format "final_eco: setup round %d, %d cells one Vt faster, worst setup %.1f ps" \
+          $round [dict size $round_swaps] [worst_path_slack max]]
+}
+puts "final_eco: $setup_swapped cells swapped for setup"
+
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 close $swaps
