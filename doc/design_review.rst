@@ -101,7 +101,10 @@ D7   medium   The t capture register selects between t     The select has one co
 D8   high     Over the tiles the top had only M7, since    The tile's abstract gives M5 and M6 as       Runs top_route_1, top_route_2 and
               the abstract blocked M1 to M6, and the       routed. Row channels are cut from 5.94 to    top_place_17 (runs/top_route_1.rst).
               band's 10.8 um held 670 horizontal tracks    2.16 um, and the band takes the 15.12 um     Global routing of the top (run
-              against 2,240 to 3,310 nets across each      inside the frozen outline (25.92 um).        top_route_3: overflow 779,699, still
-              cut: global routing overflowed (1.73         Top utilization falls to 18.4%               open).
-              million after one iteration).                (synthesized, listed open).
+              against 2,240 to 3,310 nets across each      inside the frozen outline (25.92 um).        top_route_3: overflow 779,699). Runs
+              cut: global routing overflowed (1.73         Top utilization falls to 18.4%               top_route_7a and 7b
+              million after one iteration). The global     (synthesized, listed open). The top's        (runs/top_route_7.rst): 753,060 read
+              router also read the blocks' abstracts as    routing stage reads block masters as core    as blocks, 372,407 as core cells after
+              blocking M5 and M7 beyond their layers       cells for the route                          one iteration; the band's horizontal
+              (flow/diag/grt_macro_obs.py).                (flow/abt_top/global_route_congested.tcl).   overflow is still open.
 ==== ======== ============================================ ============================================ ============================================

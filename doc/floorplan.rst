@@ -363,12 +363,15 @@ neighbours.
 7 Open items
 ============
 
-The top is placed (run top_place_17) and has its clock trees (run
-top_cts_9), but it does not route. After five iterations global routing
-still overflows by 540,179 (run top_route_5). The horizontal overflow lies
-at the centre of the SRAM row and the band, around the V macros and the
-fill port, and the vertical overflow on M7 over the tiles
-(runs/top_route_1.rst). The M7 overflow is not explained by the nets that
-cross each tile column (544 to 794 against about 2,000 tracks), and its
-cause has not been traced. The power grid of the top has not been
-analysed, since there is no routed database.
+The top is placed (run top_place_18) and has its clock trees (run
+top_cts_10), but it does not route. The vertical overflow on M7 over the
+tiles came from the global router's reading of block abstracts, which
+blocked M7 and M5 wherever a tile blocks M6 and halved M5 over every
+block (flow/diag/grt_macro_obs.py). The top's routing stage reads block
+masters as core cells for the route, and the overflow after one iteration
+fell from 753,060 to 372,407 (runs top_route_7a and 7b). What remains is
+horizontal, in the SRAM row, the band and the top of tile row 0 between
+x = 40 and 370 um, where 2,634 to 3,264 nets cross each cut and nets
+driven by hold buffers are the largest single share at the centre
+(runs/top_route_7.rst). The power grid of the top has not been analysed,
+since there is no routed database.

@@ -44,3 +44,11 @@ top_route_3,5_1_grt (one iteration check),,,,779699,,
 top_route_4,5_1_grt (stopped after 63 min; rounds of NDR removal),,,,,,
 top_route_5,5_1_grt (failed GRT-0116 at the incremental route after power recovery; 35 min),,,,540179,,
 top_route_6,5_1_grt (own stage; detailed routing started),-672.8,-603515.9,-316.7,540179,,
+tile_route_2,6_final (rebuild; sign-off slack -1.7 ps),-1.7,-3.5,1.7,,,
+tile_signoff_2,6_final (setup ECO; sign-off tile SIGNOFF PASS),2.0,0,1.7,,0,
+top_place_18,3_place (rebuild),20.0,0,,,,
+top_cts_10,4_cts (9632 hold buffers),-183.0,-65273.1,-158.0,,,
+top_route_7a,5_1_grt (one iteration; block masters as blocks),,,,753060,,
+top_route_7b,5_1_grt (one iteration; block masters as core cells),,,,372407,,
+top_route_7c,5_1_grt (one iteration; core cells and lower adjustments; not taken),,,,226608,,
+top_cts_11,4_cts (late register leaves climbed; taken back),-283.4,-109270.6,-193.5,,,

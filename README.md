@@ -25,17 +25,20 @@ per cycle) and passes its top-level testbench. RTL freeze is declared at
 commit 8d2f55a: later changes are to tests, constraints and flow only, and
 coverage runs in CI from here on.
 
-The tile is signed off: its whole `signoff run` on the routed tile ends
-SIGNOFF PASS (run tile_signoff_1). The top is placed within its placed
-target (run top_place_17) and has its clock trees (run top_cts_9), but it
-does not route: global routing still overflows by 540,179 after five
-iterations (run top_route_5), horizontally at the band's centre and on M7
-over the tiles (runs/top_route_1.rst, design review D8). Its GDS, views and
+The tile is signed off: rebuilt from the checkout, its whole `signoff
+run` on the routed tile ends SIGNOFF PASS (run tile_signoff_2,
+runs/tile_signoff_2.rst). The top is placed within its placed target (run
+top_place_18) and has its clock trees (run top_cts_10), but it does not
+route. The global router read the tiles' and SRAMs' abstracts as blocking
+M5 and M7 far beyond their own layers; the top's routing stage now reads
+them as core cells, which halved the overflow after one iteration (753,060
+to 372,407, runs top_route_7a and 7b) and removed the vertical overflow
+over the tiles. What remains is horizontal, in the band and the SRAM row
+around the V and t macros, where hold buffers are the largest single
+share (runs/top_route_7.rst, design review D8). The top's GDS, views and
 sign-off run are therefore not done, and the block is not signed off. Open
 items are listed with their figures in signoff/pending. Every figure below
-names the run or script that measured it. Detailed routing of the
-congested top (run top_route_6) was started to have a first layout and was
-still in its first iteration when this landed.
+names the run or script that measured it.
 
 The following table gives the targets of the specification against what has
 been measured so far.
@@ -47,18 +50,18 @@ been measured so far.
 | Bench runs | 12 pass | 12 pass, 16 s | `bash tb/run.sh` |
 | Mutants at the top, all modules | 26 of 30 | 29 of 30 | `signoff run signoff/abt_top.toml --only mutants`, doc/verification.rst section 6.1 |
 | Mutants at the top, control | 14 of 20 | 18 of 20 | same run |
-| Mutants in the tile, all modules | 85% | 90% (27 of 30) | tile_signoff_1, doc/verification.rst section 6.2 |
+| Mutants in the tile, all modules | 85% | 90% (27 of 30) | tile_signoff_1, doc/verification.rst section 6.2 (mutants check passed again in tile_signoff_2) |
 | Mutants in the tile, control | 70% | 75% (15 of 20) | tile_signoff_1 |
 | Line and branch coverage | 90% | 100% and 100% with 22 elaboration-only points excluded (96.4% and 97.0% without) | tests/coverage/run.sh |
 | Reset leaves no control output unknown | none | 0 unknown in 51,301 checks, RTL and netlist form | tests/reset/run.sh |
 | Scan shift through every chain | pass | tile 4 chains of 1,202 pass (stitched placement); top 17 of 17 chains pass on the tree database of run top_cts_9, with tile shift models | tests/scan/run.sh |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile_signoff_1 |
-| Tile setup and hold, routed | ≥ 0 | +1.8 ps setup at SS, +3.2 ps hold at FF | tile_signoff_1 |
-| Tile static IR drop | 0.3% | 0.179% VDD, 0.200% VSS | tile_signoff_1 |
-| Tile insertion and port skew | 300 ps share | 274 ps mean at SS, port registers within 27 ps of it | tile_signoff_1 |
-| Top setup WNS at SS, placed | ≥ −42 ps | +12.9 ps, TNS 0 (25.92 um band) | top_place_17 |
-| Top after the clock tree | ≥ 0 setup and hold | −157.1 ps setup, −166.0 ps hold (flow's own figures) | top_cts_9 (open) |
-| Top global routing | no overflow | 540,179 after five iterations; setup −672.8 ps, hold −316.7 ps at global routing (flow's own figures) | top_route_5, top_route_6, runs/top_route_6_congestion.png (open) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile_signoff_2 (rebuilt tile) |
+| Tile setup and hold, routed | ≥ 0 | +2.0 ps setup at SS, +1.7 ps hold at FF | tile_signoff_2 |
+| Tile static IR drop | 0.3% | 0.202% | tile_signoff_2 |
+| Tile insertion and port skew | 300 ps share | 274 ps mean at SS, port registers within 27 ps of it (tile_signoff_1); port skew 29.6 ps, clock skew 45.7 ps (tile_signoff_2) | tile_signoff_1, tile_signoff_2 |
+| Top setup WNS at SS, placed | ≥ −42 ps | +20.0 ps, TNS 0 (25.92 um band) | top_place_18 |
+| Top after the clock tree | ≥ 0 setup and hold | −183.0 ps setup, −158.0 ps hold (flow's own figures), 9,632 hold buffers | top_cts_10 (open) |
+| Top global routing | no overflow | 372,407 after one iteration with block masters read as core cells (753,060 as blocks), nearly all horizontal in the band and SRAM row | top_route_7a, 7b, runs/top_route_7.rst (open) |
 | Tile utilization | 58% start | 58.6% placed, 63.1% routed | tile_place_4, flow/metrics/utilization.py on the routed tile |
 | Top utilization | 52% start | 18.4% synthesized (band 25.92 um since run top_place_17) | flow/floorplan.py (open) |
 | Outline aspect ratio | about 1.3:1 | 1.304 (572.4 x 439.02 um) | flow/floorplan.py derivation |
@@ -68,7 +71,7 @@ been measured so far.
 | Flip-flops behind clock gates | ≥ 92% | tile 99.94%, top 95.89%, block 99.60% (placed) | flow/metrics/gated_share.py |
 | SLVT share | ≤ 28% | tile 0.16%, top 0.11% (placed) | flow/metrics/vt_share.py |
 | Clock insertion, skew | 595 ps, 100 ps | not measured flat; tile pins at 431 to 450 ps at the tree stage, about 770 ps with the tile's own | top_cts_9 (open) |
-| Power ratios idle, partial | ≤ 15%, ≤ 65% | tile 1.7% and 48.9% of 23.68 mW; top not measured | sign-off power runs of the tile (open for the top) |
+| Power ratios idle, partial | ≤ 15%, ≤ 65% | tile 1.7% and 48.9% of 23.68 mW (workload 23.69 mW in tile_signoff_2); top not measured | sign-off power runs of the tile (open for the top) |
 | Top static IR drop | 1.7% | not measured | — |
 
 ## Layout of the repository
