@@ -52,3 +52,5 @@ top_route_7a,5_1_grt (one iteration; block masters as blocks),,,,753060,,
 top_route_7b,5_1_grt (one iteration; block masters as core cells),,,,372407,,
 top_route_7c,5_1_grt (one iteration; core cells and lower adjustments; not taken),,,,226608,,
 top_cts_11,4_cts (late register leaves climbed; taken back),-283.4,-109270.6,-193.5,,,
+top_cts_12,4_cts (committed flow again; as top_cts_10),-183.0,-65273.1,-158.0,,,
+top_route_8,5_1_grt (own stage; five iterations; block masters as core cells),-616.9,-566676.2,-214.0,187530,,

@@ -3,9 +3,9 @@
 .. How the global router read the tiles, and what still overflows
 .. ============================================================================
 
-==================================================================
-Runs top_cts_10, top_route_7 and top_cts_11: overflow of the band
-==================================================================
+================================================================================
+Runs top_cts_10 to top_cts_12, top_route_7 and top_route_8: overflow of the band
+================================================================================
 
 1 Runs
 ======
@@ -162,10 +162,36 @@ late leaves to within 40 ps of the 716.1 ps mean, but repair then found
 setup −283.4 ps and hold −193.5 ps. The change was taken back; the late
 leaves are not the main source of the hold endpoints.
 
-6 Open
+6 Runs top_cts_12 and top_route_8
+==================================
+
+The top was built again with the committed flow on the tile's views after
+its final ECO (runs/tile_signoff_2.rst): placement +20.0 ps, and the tree
+stage repeated run top_cts_10 to the digit (setup −183.0 ps, TNS −65.3 ns,
+hold −158.0 ps, TNS −7.6 ns, 9,632 hold buffers). The project's routing
+stage (flow/abt_top/global_route_congested.tcl, five overflow iterations
+as config.mk sets them, block masters read as core cells) then ended:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1369082        516295           37.71%            10 /  2 / 24417
+   M3             1611773        564617           35.03%             2 / 14 / 35171
+   M4             1250123        524701           41.97%            12 /  2 / 47583
+   M5             4369811        821645           18.80%             4 /  9 / 25109
+   M6             2972385        765175           25.74%            13 /  2 / 40237
+   M7             4135005       1177736           28.48%             2 /  9 / 15013
+   Total         15708179       4370169           27.82%            43 / 38 / 187530
+
+against 540,179 after the same five iterations with the masters read as
+blocks (run top_route_5). Wire length was 2,694,947 um, and timed with
+global-routing parasitics (both corners loaded) setup was −616.9 ps (TNS
+−566.7 ns) and hold −214.0 ps. Detailed routing was not started.
+
+7 Open
 ======
 
-- The band's horizontal overflow (section 3), with the hold buffers of
-  section 4 as its largest single share at the centre.
+- The band's horizontal overflow (sections 3 and 6), with the hold
+  buffers of section 4 as their largest single share at the centre.
 - The top has not been routed in detail, so it has no GDS, views or
   sign-off run.

@@ -61,7 +61,7 @@ been measured so far.
 | Tile insertion and port skew | 300 ps share | 274 ps mean at SS, port registers within 27 ps of it (tile_signoff_1); port skew 29.6 ps, clock skew 45.7 ps (tile_signoff_2) | tile_signoff_1, tile_signoff_2 |
 | Top setup WNS at SS, placed | ≥ −42 ps | +20.0 ps, TNS 0 (25.92 um band) | top_place_18 |
 | Top after the clock tree | ≥ 0 setup and hold | −183.0 ps setup, −158.0 ps hold (flow's own figures), 9,632 hold buffers | top_cts_10 (open) |
-| Top global routing | no overflow | 372,407 after one iteration with block masters read as core cells (753,060 as blocks), nearly all horizontal in the band and SRAM row | top_route_7a, 7b, runs/top_route_7.rst (open) |
+| Top global routing | no overflow | 187,530 after five iterations with block masters read as core cells (540,179 as blocks, run top_route_5); after one iteration 372,407 against 753,060; nearly all horizontal in the band and SRAM row | top_route_8, top_route_7a, 7b, runs/top_route_7.rst (open) |
 | Tile utilization | 58% start | 58.6% placed, 63.1% routed | tile_place_4, flow/metrics/utilization.py on the routed tile |
 | Top utilization | 52% start | 18.4% synthesized (band 25.92 um since run top_place_17) | flow/floorplan.py (open) |
 | Outline aspect ratio | about 1.3:1 | 1.304 (572.4 x 439.02 um) | flow/floorplan.py derivation |
