@@ -41,6 +41,13 @@ SRAM_HALO      = 1.08
 TIER_GAP       = 2.16
 WINDOW_WIDTH   = 4.32   # reserved sites for clock buffers and repeaters
 
+# Every fakeram pin is centred 0.012 um above a multiple of the M4 pitch in
+# its master, as the die's M4 tracks are, so each macro's origin is put on
+# that pitch. On the row grid alone (389.88 um) every pin lay half a track
+# off, and detailed routing found no path to the pins of the R0 macros
+# (DRT-0418 and DRT-0255, run top_route_9).
+M4_PITCH = 0.048
+
 # The outline is fixed at RTL freeze (commit 8d2f55a). Inside it, the band
 # takes whatever height the SRAM row and the tile array leave, which must
 # not be less than the height that its cells need.
@@ -210,7 +217,10 @@ def place_top(plan):
     y = core_top
     for slots, width, height in plan["tiers"]:
         y -= height
-        y_macro = snap(y, ROW_HEIGHT) if snap(y, ROW_HEIGHT) <= y else snap(y - ROW_HEIGHT / 2, ROW_HEIGHT)
+        y_row = snap(y, ROW_HEIGHT) if snap(y, ROW_HEIGHT) <= y else snap(y - ROW_HEIGHT / 2, ROW_HEIGHT)
+        y_macro = y_row if abs(snap(y_row, M4_PITCH) - y_row) < 1e-6 else snap_up(y_row, M4_PITCH)
+        if y_macro > y + 1e-6:
+            raise SystemExit(f"floorplan: no M4 track position for the SRAM tier between {y_row} and {y} um")
         left = snap(centre - width / 2, SITE_WIDTH)
         for slot in slots:
             srams[slot["name"]] = {"master": MASTERS[slot["name"].split()[0]],
@@ -221,7 +231,7 @@ def place_top(plan):
         # placer counts an overlap of a blockage and a macro twice.
         # It spans the core's width, so that the slivers left beside the
         # row's ends hold no cells.
-        row = [x0, round(y_macro - SRAM_HALO, 4),
+        row = [x0, round(y_row - SRAM_HALO, 4),
                round(x0 + plan["core_width"], 4), round(y + height, 4)]
         edges = [row[0]]
         for slot in sorted(slots, key=lambda item: item["x"]):
@@ -234,7 +244,7 @@ def place_top(plan):
                                                                 macro_right, row[3]]})
             edges.append(macro_right)
         blockages.append({"kind": "sram channel", "box": [edges[-1], row[1], row[2], row[3]]})
-        y = y_macro - TIER_GAP
+        y = y_row - TIER_GAP
 
     array_left = x0 + plan["west"]
     array_top = core_top - plan["sram_height"] - plan["band"]

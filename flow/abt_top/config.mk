@@ -137,13 +137,14 @@ export GDS_ALLOW_EMPTY = fakeram.*
 
 export PRE_GLOBAL_ROUTE_TCL = $(ABT_ROOT)/flow/abt_top/grt_pre.tcl
 
-# The present floorplan does not route: after one iteration global routing
-# still overflows by 372,407, horizontally in the band and the SRAM row
-# (run top_route_7b, runs/top_route_7.rst). So that the layout and its
-# sign-off figures exist, routing goes on with the overflow: five overflow
-# iterations, no repair at global routing, and detailed routing ended by
-# -droute_end_iter 1, leaving the violations for sign-off to count.
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The present floorplan does not route cleanly: with the layer adjustments
+# of grt_pre.tcl, global routing still overflowed by 45,851 after ten
+# iterations, horizontally in the band and the SRAM row (run top_route_10,
+# runs/top_route_9.rst). So that the layout and its sign-off figures exist,
+# routing goes on with the overflow: ten overflow iterations, no repair at
+# global routing, and detailed routing ended by -droute_end_iter 1, leaving
+# the violations for sign-off to count.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR      = 1
 export DETAILED_ROUTE_END_ITERATION = 1
 # Each antenna repair round reruns the whole detailed route, so this pass

@@ -15,6 +15,15 @@ read_sdc $::env(ABT_TOP_FLOW_SDC)
 # repair (run top_cts_5), so it joins here.
 set_max_transition 320 [current_design]
 
+# The platform keeps a quarter of every layer back for pin access. The top's
+# cells fill a fifth of the band, and M5 to M7 carry no cell pins at all, so
+# less is kept back: after one iteration the overflow fell from 372,407 to
+# 226,608, and after ten to 45,851 against 187,530 after five with the
+# platform's values (runs top_route_7c, top_route_10 and top_route_8).
+set_global_routing_layer_adjustment M2 0.15
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M4-M7 0.05
+
 # The tree's nets carry the tree builder's double-spacing rule. With the
 # present overflow, global routing drops it a few nets at a time and routes
 # everything again after each drop: four rounds of five iterations had
