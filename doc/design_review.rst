@@ -107,4 +107,8 @@ D8   high     Over the tiles the top had only M7, since    The tile's abstract g
               router also read the blocks' abstracts as    routing stage reads block masters as core    as blocks, 372,407 as core cells after
               blocking M5 and M7 beyond their layers       cells for the route                          one iteration; the band's horizontal
               (flow/diag/grt_macro_obs.py).                (flow/abt_top/global_route_congested.tcl).   overflow is still open.
+D9   high     The SRAM row sat on the row grid alone       flow/floorplan.py puts each SRAM's origin    Run top_route_9 (DRT-0418, DRT-0255),
+              (389.88 um), which put every fakeram pin     on the 0.048 um M4 pitch (389.904 um).       runs/top_route_9.rst. Run top_route_11
+              half an M4 track off, and detailed routing                                                routed past the pins.
+              stopped at the R0 macros' pins.
 ==== ======== ============================================ ============================================ ============================================

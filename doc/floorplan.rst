@@ -154,6 +154,13 @@ from the band. The pin channels and a 1.08 um halo around the row are hard
 blockages. The macros themselves are left out of the blockages, because
 the global placer counts a blockage over a macro twice (run top_place_1).
 
+Each pin is a 0.024 um tall M4 rectangle centred 0.012 um above a multiple
+of the 0.048 um M4 pitch in its master, and the die's M4 tracks lie at
+0.012 um plus a multiple of the pitch. The macros' origin is therefore
+raised from the row grid (389.88 um) to the next multiple of the pitch
+(389.904 um), so that every pin lies on a track. The halo keeps its
+row-grid edge.
+
 3.3 Tile array and channels
 ---------------------------
 
@@ -363,15 +370,15 @@ neighbours.
 7 Open items
 ============
 
-The top is placed (run top_place_18) and has its clock trees (run
-top_cts_10), but it does not route. The vertical overflow on M7 over the
-tiles came from the global router's reading of block abstracts, which
-blocked M7 and M5 wherever a tile blocks M6 and halved M5 over every
-block (flow/diag/grt_macro_obs.py). The top's routing stage reads block
-masters as core cells for the route, and the overflow after one iteration
-fell from 753,060 to 372,407 (runs top_route_7a and 7b). What remains is
-horizontal, in the SRAM row, the band and the top of tile row 0 between
-x = 40 and 370 um, where 2,634 to 3,264 nets cross each cut and nets
-driven by hold buffers are the largest single share at the centre
-(runs/top_route_7.rst). The power grid of the top has not been analysed,
-since there is no routed database.
+The top is placed and has its clock trees (run top_cts_13), and global
+routing ends with an overflow of 36,392 after ten iterations (run
+top_route_11). The vertical overflow on M7 over the tiles came from the
+global router's reading of block abstracts, which blocked M7 and M5
+wherever a tile blocks M6 and halved M5 over every block
+(flow/diag/grt_macro_obs.py). The top's routing stage reads block masters
+as core cells for the route and keeps less capacity back for pin access.
+What remains lies at the centre of the band and the SRAM row, under and
+over the V macros of the first pair (runs/top_route_9.rst). The SRAM
+origins sit on the M4 pitch (section 3.2), without which detailed routing
+found no path to the pins of the R0 macros. The power grid of the top has
+not been analysed, since there is no finished routed database.

@@ -54,3 +54,7 @@ top_route_7c,5_1_grt (one iteration; core cells and lower adjustments; not taken
 top_cts_11,4_cts (late register leaves climbed; taken back),-283.4,-109270.6,-193.5,,,
 top_cts_12,4_cts (committed flow again; as top_cts_10),-183.0,-65273.1,-158.0,,,
 top_route_8,5_1_grt (own stage; five iterations; block masters as core cells),-616.9,-566676.2,-214.0,187530,,
+top_route_9,5_2_route on the global route of top_route_8 (stopped: DRT-0255 at R0 SRAM pins off the M4 tracks),,,,187530,,
+top_route_10,5_1_grt (scratch; layer adjustments 0.15/0.10/0.05; fifteen iterations),,,,43974,,
+top_cts_13,4_cts (SRAMs on the M4 pitch),-134.6,-39386.1,-111.0,,,
+top_route_11,5_1_grt (own stage; ten iterations; layer adjustments 0.15/0.10/0.05),-1373.0,-585464.2,-377.0,36392,,

@@ -27,16 +27,16 @@ coverage runs in CI from here on.
 
 The tile is signed off: rebuilt from the checkout, its whole `signoff
 run` on the routed tile ends SIGNOFF PASS (run tile_signoff_2,
-runs/tile_signoff_2.rst). The top is placed within its placed target (run
-top_place_18) and has its clock trees (run top_cts_10), but it does not
-route. The global router read the tiles' and SRAMs' abstracts as blocking
-M5 and M7 far beyond their own layers; the top's routing stage now reads
-them as core cells, which halved the overflow after one iteration (753,060
-to 372,407, runs top_route_7a and 7b) and removed the vertical overflow
-over the tiles. What remains is horizontal, in the band and the SRAM row
-around the V and t macros, where hold buffers are the largest single
-share (runs/top_route_7.rst, design review D8). The top's GDS, views and
-sign-off run are therefore not done, and the block is not signed off. Open
+runs/tile_signoff_2.rst). The top is placed and has its clock trees (run
+top_cts_13), but it does not route clean. Its routing stage reads the
+tiles' and SRAMs' abstracts as core cells, so that each obstruction blocks
+only its own layer, and keeps less capacity back for pin access; global
+routing then ends with an overflow of 36,392 at the centre of the band and
+the SRAM row (run top_route_11, runs/top_route_9.rst, design review D8).
+The SRAMs sit on the M4 track pitch, without which detailed routing found
+no path to their pins (design review D9). The first detailed routing
+iteration left 343,928 violations. The top's GDS, views and sign-off run
+are therefore not done, and the block is not signed off. Open
 items are listed with their figures in signoff/pending. Every figure below
 names the run or script that measured it.
 
@@ -60,8 +60,9 @@ been measured so far.
 | Tile static IR drop | 0.3% | 0.202% | tile_signoff_2 |
 | Tile insertion and port skew | 300 ps share | 274 ps mean at SS, port registers within 27 ps of it (tile_signoff_1); port skew 29.6 ps, clock skew 45.7 ps (tile_signoff_2) | tile_signoff_1, tile_signoff_2 |
 | Top setup WNS at SS, placed | ≥ −42 ps | +20.0 ps, TNS 0 (25.92 um band) | top_place_18 |
-| Top after the clock tree | ≥ 0 setup and hold | −183.0 ps setup, −158.0 ps hold (flow's own figures), 9,632 hold buffers | top_cts_10 (open) |
-| Top global routing | no overflow | 187,530 after five iterations with block masters read as core cells (540,179 as blocks, run top_route_5); after one iteration 372,407 against 753,060; nearly all horizontal in the band and SRAM row | top_route_8, top_route_7a, 7b, runs/top_route_7.rst (open) |
+| Top after the clock tree | ≥ 0 setup and hold | −134.6 ps setup, −111.0 ps hold (flow's own figures), 9,188 hold buffers | top_cts_13 (open) |
+| Top global routing | no overflow | 36,392 after ten iterations with lower layer adjustments (187,530 after five with the platform's, run top_route_8); at the centre of the band and SRAM row; setup −1,373.0 ps, hold −377.0 ps at global routing | top_route_11, runs/top_route_9.rst (open) |
+| Top detailed routing | no violation | 343,928 violations after the first iteration | top_route_11 (open) |
 | Tile utilization | 58% start | 58.6% placed, 63.1% routed | tile_place_4, flow/metrics/utilization.py on the routed tile |
 | Top utilization | 52% start | 18.4% synthesized (band 25.92 um since run top_place_17) | flow/floorplan.py (open) |
 | Outline aspect ratio | about 1.3:1 | 1.304 (572.4 x 439.02 um) | flow/floorplan.py derivation |
