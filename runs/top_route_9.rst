@@ -159,3 +159,36 @@ The router writes its violation report only when it ends, so where these
 violations lie has not been read. Its progress lines rose in steps (2,880
 at 10%, 91,921 at 20%, 260,684 at 70% and 295,655 at 90%), not only at the
 end of the pass.
+
+5 Hold buffers on scan paths
+============================
+
+flow/diag/scan_hold_leaves.py traces each scan input of the tree database
+of run top_cts_13 back through its hold buffers to the cell that drives
+it, and compares the clock nets of the two flops:
+
+::
+
+   scan_hold_leaves: 7058 scan flops
+     flop to flop, other clock net / without                        3399
+     flop to flop, other clock net / with hold buffers              2038
+     flop to flop, same clock net / without                         1580
+     hold buffers on links flop to flop, other clock net           2264
+     hold buffers on links flop to flop, same clock net               0
+
+Every scan link that took hold buffers joins two flops on different leaf
+nets of the tree, and no link between flops of one leaf took any. The
+chains are stitched by location before the tree is built, so ordering
+each chain's top flops by their clock leaf after the tree should remove
+most of these 2,264 buffers, a quarter of the tree stage's hold buffers.
+This has not been tried. The script stops on a database without scan
+flops (seen on the synthesized database).
+
+6 Open
+======
+
+- The overflow at the centre of the band and the SRAM row (section 4).
+- Where the detailed router's violations lie, once its report exists.
+- Repair after global routing, which is off, and the long nets that the
+  router took round the congestion.
+- Scan chains ordered by clock leaf after the tree (section 5).
