@@ -142,11 +142,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(ABT_ROOT)/flow/abt_top/grt_pre.tcl
 # iterations, horizontally in the band and the SRAM row (run top_route_10,
 # runs/top_route_9.rst). So that the layout and its sign-off figures exist,
 # routing goes on with the overflow: ten overflow iterations, no repair at
-# global routing, and detailed routing ended by -droute_end_iter 1, leaving
-# the violations for sign-off to count.
+# global routing, and detailed routing stopped after its first pass, leaving
+# the violations for sign-off to count. The first pass took 95 minutes and
+# left 343,928 violations, and the second had covered a fifth of the die
+# after 27 minutes (run top_route_11), so -droute_end_iter 0 ends the route
+# after the first pass.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR      = 1
-export DETAILED_ROUTE_END_ITERATION = 1
+export DETAILED_ROUTE_END_ITERATION = 0
 # Each antenna repair round reruns the whole detailed route, so this pass
 # leaves antennas to sign-off's antenna check.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
