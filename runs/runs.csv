@@ -58,3 +58,4 @@ top_route_9,5_2_route on the global route of top_route_8 (stopped: DRT-0255 at R
 top_route_10,5_1_grt (scratch; layer adjustments 0.15/0.10/0.05; fifteen iterations),,,,43974,,
 top_cts_13,4_cts (SRAMs on the M4 pitch),-134.6,-39386.1,-111.0,,,
 top_route_11,5_1_grt (own stage; ten iterations; layer adjustments 0.15/0.10/0.05),-1373.0,-585464.2,-377.0,36392,,
+top_route_12,5_2_route (first pass only; by hand on the global route of top_route_11),,,,36392,343928,

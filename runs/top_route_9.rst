@@ -184,7 +184,21 @@ most of these 2,264 buffers, a quarter of the tree stage's hold buffers.
 This has not been tried. The script stops on a database without scan
 flops (seen on the synthesized database).
 
-6 Open
+6 Run top_route_12
+==================
+
+The second pass of run top_route_11 had covered a fifth of the die after
+27 minutes with 339,367 violations left, so it was stopped, and the stage
+now ends after the first pass (DETAILED_ROUTE_END_ITERATION = 0). Run
+top_route_12 repeated the detailed routing step with that setting on the
+global route of top_route_11 (the ORFS step run by hand, 99 minutes on 14
+threads) and gave the same first pass to the digit: 343,928 violations,
+2,450,795 um of wire. Its violation report holds 66,980 markers; of
+these, 53,148 lie in the band and 7,032 in the SRAM row, and 50,171
+between x = 250 and 350 um. Over the tiles there are 3,779 and in the
+channels between tile rows 3,021.
+
+7 Open
 ======
 
 - The overflow at the centre of the band and the SRAM row (section 4).

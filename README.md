@@ -62,7 +62,7 @@ been measured so far.
 | Top setup WNS at SS, placed | ≥ −42 ps | +20.0 ps, TNS 0 (25.92 um band) | top_place_18 |
 | Top after the clock tree | ≥ 0 setup and hold | −134.6 ps setup, −111.0 ps hold (flow's own figures), 9,188 hold buffers | top_cts_13 (open) |
 | Top global routing | no overflow | 36,392 after ten iterations with lower layer adjustments (187,530 after five with the platform's, run top_route_8); at the centre of the band and SRAM row; setup −1,373.0 ps, hold −377.0 ps at global routing | top_route_11, runs/top_route_9.rst (open) |
-| Top detailed routing | no violation | 343,928 violations after the first iteration | top_route_11 (open) |
+| Top detailed routing | no violation | 343,928 violations after the first pass, 53,148 of the report's 66,980 markers in the band | top_route_11, top_route_12 (open) |
 | Tile utilization | 58% start | 58.6% placed, 63.1% routed | tile_place_4, flow/metrics/utilization.py on the routed tile |
 | Top utilization | 52% start | 18.4% synthesized (band 25.92 um since run top_place_17) | flow/floorplan.py (open) |
 | Outline aspect ratio | about 1.3:1 | 1.304 (572.4 x 439.02 um) | flow/floorplan.py derivation |
