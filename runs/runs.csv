@@ -59,3 +59,5 @@ top_route_10,5_1_grt (scratch; layer adjustments 0.15/0.10/0.05; fifteen iterati
 top_cts_13,4_cts (SRAMs on the M4 pitch),-134.6,-39386.1,-111.0,,,
 top_route_11,5_1_grt (own stage; ten iterations; layer adjustments 0.15/0.10/0.05),-1373.0,-585464.2,-377.0,36392,,
 top_route_12,5_2_route (first pass only; by hand on the global route of top_route_11),,,,36392,343928,
+top_route_13,5_1_grt (trial: band and west strip placed at 45% density; stopped after global routing),-161.3,-86167.4,-184.0,40995,,
+top_signoff_1,6_final on the route of top_route_12; sign-off in groups,-1461.4,-948400.0,-332.2,,,7101

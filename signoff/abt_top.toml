@@ -135,6 +135,19 @@ from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "both reset pins are asynchronous and each enters a two-flop synchronizer of its own clock"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_control.core_busy", "u_core_control.core_framing_error", "u_core_control.job_acknowledge", "u_core_control.core_in_reset", "u_ring.u_job_request.job_request"]
+modes  = ["func"]
+reason = "single-bit levels between the core and the ring controller, each into a two-flop synchronizer of the receiving clock; request and acknowledge form a four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_job_request.job_config"]
+to     = ["g_column_drive[*].u_column_drive.cfg_c", "u_core_control.key_tiles_m1", "u_core_control.mode", "u_core_control.query_tiles_m1"]
+modes  = ["func"]
+reason = "the job configuration is held from before the request rises until the acknowledge returns (tests/unit/ring checks that it holds while job_request is high), and the core takes it through clock gates enabled by the synchronized request"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -146,6 +159,11 @@ hold   = { scan_en = 0, scan_mode = 0, "abt_tile/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after floorplan, and after global placement the chains are stitched through the tiles with a lockup latch ahead of each tile"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "scan_mode is the interface's static test-mode pin; the top has no test mux or reset bypass, so nothing reads it, and both modes hold it by case analysis"
 
 [[allow]]
 what   = "latch"

@@ -38,7 +38,7 @@ flow_steps() {
     --early build/flow/results/asap7/abt_top/base/1_2_yosys.v --out build/signoff/ci-top-early
   run_step check_floorplan openroad -exit -no_init -python flow/check_floorplan.py \
     abt_tile build/flow/results/asap7/abt_tile/base/3_place.odb
-  run_step bumps_current bash -c "python3 flow/bumps.py --floorplan build/flow/floorplan/abt_top.json \
+  run_step bumps_current bash -c "python3 flow/bumps.py --floorplan build/flow/floorplan/abt_top.json --pdn flow/abt_top/pdn.tcl \
     --out $logs/abt_top.bumps.toml && cmp $logs/abt_top.bumps.toml signoff/abt_top.bumps.toml"
   run_step scan_shift_tile bash tests/scan/run.sh abt_tile \
     build/flow/results/asap7/abt_tile/base/scan_chains.txt build/flow/results/asap7/abt_tile/base/3_place.odb
