@@ -27,16 +27,15 @@ coverage runs in CI from here on.
 
 The tile is signed off: rebuilt from the checkout, its whole `signoff
 run` on the routed tile ends SIGNOFF PASS (run tile_signoff_2,
-runs/tile_signoff_2.rst). The top is placed and has its clock trees (run
-top_cts_13), but it does not route clean. Its routing stage reads the
-tiles' and SRAMs' abstracts as core cells, so that each obstruction blocks
-only its own layer, and keeps less capacity back for pin access; global
-routing then ends with an overflow of 36,392 at the centre of the band and
-the SRAM row (run top_route_11, runs/top_route_9.rst, design review D8).
-The SRAMs sit on the M4 track pitch, without which detailed routing found
-no path to their pins (design review D9). The first detailed routing
-iteration left 343,928 violations. The top's GDS, views and sign-off run
-are therefore not done, and the block is not signed off. Open
+runs/tile_signoff_2.rst). The top has a finished layout and GDS, written
+on the first pass of detailed routing, and its `signoff run` has run on it
+in groups (run top_signoff_1, runs/top_signoff_1.rst). It is not signed
+off. Global routing ends with an overflow of 36,392 at the centre of the
+band and the SRAM row (run top_route_11, runs/top_route_9.rst), and the
+first detailed routing pass leaves shorts and spacing errors under the V
+macros, which the routing, DRC and LVS checks report. Setup misses by
+1,461.4 ps on nets that the router detoured and that no repair followed,
+and the static drop is 2.23% against 1.7%. Open
 items are listed with their figures in signoff/pending. Every figure below
 names the run or script that measured it.
 
@@ -54,7 +53,7 @@ been measured so far.
 | Mutants in the tile, control | 70% | 75% (15 of 20) | tile_signoff_1 |
 | Line and branch coverage | 90% | 100% and 100% with 22 elaboration-only points excluded (96.4% and 97.0% without) | tests/coverage/run.sh |
 | Reset leaves no control output unknown | none | 0 unknown in 51,301 checks, RTL and netlist form | tests/reset/run.sh |
-| Scan shift through every chain | pass | tile 4 chains of 1,202 pass (stitched placement); top 17 of 17 chains pass on the tree database of run top_cts_9, with tile shift models | tests/scan/run.sh |
+| Scan shift through every chain | pass | tile 4 chains pass and top 17 of 17 chains pass (5,304 shift cycles) on the final databases, with tile shift models | tests/scan/run.sh, top_signoff_1 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile_signoff_2 (rebuilt tile) |
 | Tile setup and hold, routed | ≥ 0 | +2.0 ps setup at SS, +1.7 ps hold at FF | tile_signoff_2 |
 | Tile static IR drop | 0.3% | 0.202% | tile_signoff_2 |
@@ -62,7 +61,9 @@ been measured so far.
 | Top setup WNS at SS, placed | ≥ −42 ps | +20.0 ps, TNS 0 (25.92 um band) | top_place_18 |
 | Top after the clock tree | ≥ 0 setup and hold | −134.6 ps setup, −111.0 ps hold (flow's own figures), 9,188 hold buffers | top_cts_13 (open) |
 | Top global routing | no overflow | 36,392 after ten iterations with lower layer adjustments (187,530 after five with the platform's, run top_route_8); at the centre of the band and SRAM row; setup −1,373.0 ps, hold −377.0 ps at global routing | top_route_11, runs/top_route_9.rst (open) |
-| Top detailed routing | no violation | 343,928 violations after the first pass, 53,148 of the report's 66,980 markers in the band | top_route_11, top_route_12 (open) |
+| Top detailed routing | no violation | 343,928 violations after the first pass (top_route_12); in the finished layout 105,848 shorts, 0 of 46,212 nets open, LVS 1,128 shorts, DRC fails 24 of 27 rules on 511 sampled windows | top_route_12, top_signoff_1 (open) |
+| Top setup and hold, routed | ≥ 0 | −1,461.4 ps setup at SS (5,781 endpoints), −332.2 ps hold at SS, −329.9 ps at FF | top_signoff_1 (open) |
+| Top sign-off | SIGNOFF PASS | 17 checks pass (design, bench, coverage and mutants passed on the same RTL before); routing, slack and clocks open; ir, drc, lvs and electrical fail; goals and record not run in one run | top_signoff_1 (open) |
 | Tile utilization | 58% start | 58.6% placed, 63.1% routed | tile_place_4, flow/metrics/utilization.py on the routed tile |
 | Top utilization | 52% start | 18.4% synthesized (band 25.92 um since run top_place_17) | flow/floorplan.py (open) |
 | Outline aspect ratio | about 1.3:1 | 1.304 (572.4 x 439.02 um) | flow/floorplan.py derivation |
@@ -72,8 +73,8 @@ been measured so far.
 | Flip-flops behind clock gates | ≥ 92% | tile 99.94%, top 95.89%, block 99.60% (placed) | flow/metrics/gated_share.py |
 | SLVT share | ≤ 28% | tile 0.16%, top 0.11% (placed) | flow/metrics/vt_share.py |
 | Clock insertion, skew | 595 ps, 100 ps | not measured flat; tile pins at 431 to 450 ps at the tree stage, about 770 ps with the tile's own | top_cts_9 (open) |
-| Power ratios idle, partial | ≤ 15%, ≤ 65% | tile 1.7% and 48.9% of 23.68 mW (workload 23.69 mW in tile_signoff_2); top not measured | sign-off power runs of the tile (open for the top) |
-| Top static IR drop | 1.7% | not measured | — |
+| Power ratios idle, partial | ≤ 15%, ≤ 65% | tile 1.7% and 48.9% of 23.69 mW; top 89.5% and 97.9% of 513.89 mW with every tile counted at its full-load power, 60.1% and 92.1% without the tiles | sign-off power runs of top_signoff_1 (open for the top) |
+| Top static IR drop | 1.7% | 2.23% VDD, 2.15% VSS | top_signoff_1 (open) |
 
 ## Layout of the repository
 
