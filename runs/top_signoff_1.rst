@@ -170,3 +170,26 @@ Spreading the band halved its overflow and removed almost all the vertical
 overflow on M3 and M5, but the longer horizontal wires of the fill port and
 the broadcast moved onto M4 and M6 over the SRAM row, so the total rose.
 The change is not taken.
+
+6 Flat timing and insertion
+===========================
+
+flow/metrics/insertion.tcl read both final netlists and every SPEF at SS in
+func mode. Every flip-flop is clocked 679.6 to 1,173.8 ps after the block
+pin, against 595 ps, and the skew over all of them is 494.2 ps against
+100 ps:
+
+::
+
+   all flip-flops      679.6 to 1173.8 ps, skew 494.2 ps
+   FAIL clock_insertion_max: 1173.8 ps, bar at most 595.0 ps
+   FAIL clock_skew: 494.2 ps, bar at most 100.0 ps
+
+flow/metrics/flat_timing.tcl at SS in func mode wrote its slack reports,
+which agree with sign-off's timing of the top on the tiles' views: setup
+−1,461.4 ps at the far dO macro's write data, −633.4 ps on the bounded job
+configuration paths, and hold −332.2 ps on the L/D word register's scan
+input, with no untimed register pin. Its checks of the paths into the tiles
+had not ended when this record was written, and the runs at FF and in
+shift mode, and the utilization, Vt, gating, latency and power ratio steps
+of flow/metrics/final.sh, had not run to the end.

@@ -72,7 +72,7 @@ been measured so far.
 | Top own cells (estimate 16,000) | locked 32,000 planned | 23,895 | top synthesis of run top_place_16 |
 | Flip-flops behind clock gates | ≥ 92% | tile 99.94%, top 95.89%, block 99.60% (placed) | flow/metrics/gated_share.py |
 | SLVT share | ≤ 28% | tile 0.16%, top 0.11% (placed) | flow/metrics/vt_share.py |
-| Clock insertion, skew | 595 ps, 100 ps | not measured flat; tile pins at 431 to 450 ps at the tree stage, about 770 ps with the tile's own | top_cts_9 (open) |
+| Clock insertion, skew | 595 ps, 100 ps | 679.6 to 1,173.8 ps, skew 494.2 ps, flat at SS on the final netlists | flow/metrics/insertion.tcl, top_signoff_1 (open) |
 | Power ratios idle, partial | ≤ 15%, ≤ 65% | tile 1.7% and 48.9% of 23.69 mW; top 89.5% and 97.9% of 513.89 mW with every tile counted at its full-load power, 60.1% and 92.1% without the tiles | sign-off power runs of top_signoff_1 (open for the top) |
 | Top static IR drop | 1.7% | 2.23% VDD, 2.15% VSS | top_signoff_1 (open) |
 
