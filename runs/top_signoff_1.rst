@@ -185,11 +185,20 @@ pin, against 595 ps, and the skew over all of them is 494.2 ps against
    FAIL clock_insertion_max: 1173.8 ps, bar at most 595.0 ps
    FAIL clock_skew: 494.2 ps, bar at most 100.0 ps
 
-flow/metrics/flat_timing.tcl at SS in func mode wrote its slack reports,
-which agree with sign-off's timing of the top on the tiles' views: setup
-−1,461.4 ps at the far dO macro's write data, −633.4 ps on the bounded job
-configuration paths, and hold −332.2 ps on the L/D word register's scan
-input, with no untimed register pin. Its checks of the paths into the tiles
-had not ended when this record was written, and the runs at FF and in
-shift mode, and the utilization, Vt, gating, latency and power ratio steps
-of flow/metrics/final.sh, had not run to the end.
+flow/metrics/flat_timing.tcl at SS in func mode agrees with sign-off's
+timing of the top on the tiles' views, and adds the paths across the tile
+edges:
+
+::
+
+   FIGURE flat_setup_func_SS_wns_ps -1461.4
+   FIGURE flat_setup_func_SS_into_tiles_ps -684.4
+   FIGURE flat_setup_func_SS_out_of_tiles_ps -68.8
+   FIGURE flat_hold_func_SS_wns_ps -332.2
+   FIGURE flat_hold_func_SS_into_tiles_ps 142.4
+   FIGURE flat_hold_func_SS_out_of_tiles_ps -171.1
+
+No register pin is untimed. The run took 57 minutes on the 1,020,123 leaf
+instances. The runs at FF and in shift mode, and the utilization, Vt,
+gating, latency and power ratio steps of flow/metrics/final.sh, had not run
+to the end when this record was written.
