@@ -198,7 +198,7 @@ edges:
    FIGURE flat_hold_func_SS_into_tiles_ps 142.4
    FIGURE flat_hold_func_SS_out_of_tiles_ps -171.1
 
-No register pin is untimed. The run took 57 minutes on the 1,020,123 leaf
+No register pin is untimed. The run took about 48 minutes on the 1,020,123 leaf
 instances. The runs at FF and in shift mode, and the utilization, Vt,
 gating, latency and power ratio steps of flow/metrics/final.sh, had not run
 to the end when this record was written.
