@@ -7,6 +7,11 @@
 set -u
 cd "$(dirname "$0")/../.."
 
+# Step names given as arguments run only those steps (so that the flat
+# corners, which take about 15 GB and 45 minutes each, can run side by
+# side in separate calls); no argument runs every step.
+only=" $* "
+
 tile=build/flow/results/asap7/abt_tile/base
 top=build/flow/results/asap7/abt_top/base
 views=build/flow/views-final
@@ -23,6 +28,9 @@ missed=""
 step() {
   local name=$1
   shift
+  if [ "$only" != "  " ] && [[ "$only" != *" $name "* ]]; then
+    return 0
+  fi
   if "$@" > "$out/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS  $name"
@@ -76,4 +84,8 @@ step power_ratio python3 flow/metrics/power_ratio.py \
   --top-full $power/power-top-workload --top-partial $power/power-top-partial --top-idle $power/power-top-idle
 
 echo "$passed passed, $failed failed${missed:+:$missed}"
+if [ $((passed + failed)) -eq 0 ]; then
+  echo "FAIL  no step matched: $*"
+  exit 1
+fi
 [ "$failed" -eq 0 ]
