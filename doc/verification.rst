@@ -715,6 +715,7 @@ tile_good.v as the top        a design of the wrong name                        
 tile_ungated.v                no clock gate in the tile                             1
 power/partial_high            partial load at 75% of full load                      1
 power/swapped                 the tile's full-load report is of test=partial        2
+power/flat                    the check's figures as plain numbers, without values  2
 tile_long_path.v              120 inverters between two tile registers              1
 tile_late_clock.v             48 buffers on the clock of half the tile registers    1
 tile_good.v, LVT only         cells without Liberty                                 2

@@ -43,11 +43,19 @@ def standard_cell_power(path, run):
     if found[1] != run:
         raise CannotMeasure(f"{path} is the power of {found[1]}, not of {run}")
 
-    figures = check.get("figures") or report.get("figures", {})
+    # The check gives each figure as {"value": ..., "recorded": ..., "scale": ...}
     names = [f"{part}_power_mw" for part in PARTS] + ["power_mw", "macro_power_mw", "pad_power_mw"]
-    missing = [name for name in names if name not in figures]
+    given = check.get("figures") or {}
+    missing = [name for name in names if name not in given]
     if missing:
-        raise CannotMeasure(f"{path} lacks {', '.join(missing)}")
+        raise CannotMeasure(f"{path}: the power check lacks {', '.join(missing)}")
+    figures = {}
+    for name in names:
+        entry = given[name]
+        value = entry.get("value") if isinstance(entry, dict) else None
+        if isinstance(value, bool) or not isinstance(value, (int, float)):
+            raise CannotMeasure(f"{path}: the power check's {name} is not a figure with a value: {entry!r}")
+        figures[name] = float(value)
 
     # Macros, hardened tiles among them, are left out
     standard = sum(figures[f"{part}_power_mw"] for part in PARTS)

@@ -121,6 +121,8 @@ expect power_good 0 "^PASS power_idle_ratio_block" python3 flow/metrics/power_ra
 expect power_partial_high 1 "^FAIL power_partial_ratio_block" python3 flow/metrics/power_ratio.py $(reports partial_high)
 expect power_swapped_run 2 "is the power of test=partial, not of test=workload" \
   python3 flow/metrics/power_ratio.py $(reports good) --tile-full $power/swapped/tile_full.json
+expect power_flat_figures 2 "power_mw is not a figure with a value" \
+  python3 flow/metrics/power_ratio.py $(reports good) --tile-full $power/flat/tile_full.json
 
 # ----------------------------------------------------------------------------
 # Latency

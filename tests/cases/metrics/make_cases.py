@@ -252,15 +252,19 @@ def top_def(share, placed=True):
 # Power reports
 # ----------------------------------------------------------------------------
 
-def report(run, standard, macro):
+def report(run, standard, macro, flat_check=False):
     """The parts of a sign-off report.json that the power ratio reads."""
     parts = {"clock": 0.3 * standard, "sequential": 0.3 * standard, "combinational": 0.4 * standard}
     figures = {"power_mw": round(standard + macro, 6), "macro_power_mw": macro, "pad_power_mw": 0.0}
     figures |= {f"{part}_power_mw": round(value, 6) for part, value in parts.items()}
     text = f"{standard + macro:.4g} mW on the run {run}, mode func, corner TT"
+    # Top level: plain numbers; inside the check: a value with its record flags
+    entries = {name: {"value": value, "recorded": name == "power_mw", "scale": None} for name, value in figures.items()}
+    if flat_check:
+        entries = figures
     return json.dumps({"note": STAMP, "verdict": "OPEN", "figures": figures,
                        "checks": {"power": {"status": "pass", "items": [{"name": "total", "status": "pass", "text": text}],
-                                            "figures": figures}}}, indent=1) + "\n"
+                                            "figures": entries}}}, indent=1) + "\n"
 
 
 # ----------------------------------------------------------------------------
@@ -288,6 +292,7 @@ def cases():
             files[f"power/{case}/tile_{workload}.json"] = report(run, 0.9 * standard, 0.0)
             files[f"power/{case}/top_{workload}.json"] = report(run, standard, macro)
     files["power/swapped/tile_full.json"] = report("test=partial", 18.0, 0.0)
+    files["power/flat/tile_full.json"] = report("test=workload", 18.0, 0.0, flat_check=True)
     return files
 
 
