@@ -32,7 +32,8 @@ foreach {side check} {max setup min hold} {
 # pin of an ASAP7 clock gate disables its clock arc in the timer and causes
 # exactly this. The timer also lists inputs that only a set_max_delay
 # bounds, such as the first stage of a reset synchronizer, and inputs held
-# constant, so both are left out.
+# constant, so both are left out, as are the clock gate pins that shift
+# mode holds at 1 and flat_design.tcl freed for the clock arc.
 check_setup -verbose -unconstrained_endpoints > $out/unconstrained.rpt
 set channel [open $out/unconstrained.rpt]
 set untimed_pins {}
@@ -46,7 +47,10 @@ foreach line [split [read $channel] "\n"] {
     continue
   }
   set pin [sta::find_pin $name]
-  if {$pin ne "NULL" && ([sta::pin_sim_logic_value $pin] in {0 1}
+  if {$pin ne "NULL" && $pin in $abt_freed_pins} {
+    # A clock gate pin that shift mode holds at 1, freed only for the clock arc
+    incr bounded_pins
+  } elseif {$pin ne "NULL" && ([sta::pin_sim_logic_value $pin] in {0 1}
                           || [llength [find_timing_paths -to $pin -path_delay max]])} {
     incr bounded_pins
   } else {
@@ -55,7 +59,7 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 puts "untimed endpoints: [llength $untimed_pins] register pins, $untimed_ports ports\
-  ($bounded_pins constant or bounded by set_max_delay), see $out/unconstrained.rpt"
+  ($bounded_pins constant, freed or bounded by set_max_delay), see $out/unconstrained.rpt"
 
 # ----------------------------------------------------------------------------
 # Paths across the tile boundary

@@ -69,7 +69,8 @@ wait
 expect flat_timing_missing_library 2 "has no Liberty" flat flat_timing.tcl tile_good.v flat_missing_library ABT_LIBRARY_VT=LVT &
 expect flat_timing_ideal_insertion 2 "needs propagated clocks" flat insertion.tcl tile_good.v insertion_ideal ABT_CLOCKS=ideal
 wait
-expect flat_timing_shift_untimed 1 "register pins are untimed" flat flat_timing.tcl tile_good.v flat_shift ABT_MODE=shift &
+expect flat_timing_shift 0 "^PASS flat_hold_shift_SS" flat flat_timing.tcl tile_good.v flat_shift ABT_MODE=shift &
+expect flat_timing_held_gate 1 "register pins are untimed" flat flat_timing.tcl tile_held_gate.v flat_held_gate
 expect flat_timing_one_net_spef 2 "loaded drivers lack parasitics" flat flat_timing.tcl tile_good.v flat_one_net \
   ABT_TOP_SPEF=$netlists/top_one_net.spef ABT_TILE_SPEF=$netlists/tile_one_net.spef
 wait

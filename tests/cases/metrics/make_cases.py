@@ -32,7 +32,7 @@ TILE_STAGES = 24
 TOP_STAGES = 60
 LONG_PATH = 120
 LATE_CLOCK = 48
-HOLD_BUFFERS = 1
+HOLD_BUFFERS = 2
 
 TILE_SIZE = (10.8, 5.4)
 CHANNEL = 1.08
@@ -60,6 +60,10 @@ def tile_netlist(variant):
     gated = "gated_clock"
     if variant == "ungated":
         gated = "core_clk"
+    elif variant == "held_gate":
+        # Enable tied high: the timer disables the gate's clock arc
+        body.append(f"  {cell('TIEHIx1')} u_tie_high (.H(enable_high));")
+        body.append(f"  {cell('ICGx4')} u_gate (.CLK(core_clk), .ENA(enable_high), .SE(scan_en), .GCLK(gated_clock));")
     else:
         body.append(f"  {cell('ICGx4')} u_gate (.CLK(core_clk), .ENA(active), .SE(scan_en), .GCLK(gated_clock));")
     body.append(f"  {cell('DFFHQNx1')} u_hold (.CLK(core_clk), .D(hold), .QN(hold_n));")
@@ -273,7 +277,7 @@ def report(run, standard, macro, flat_check=False):
 
 def cases():
     files = {"netlists/abt_tile.lef": tile_abstract(), "netlists/top.v": top_netlist()}
-    for variant in ("good", "long_path", "late_clock", "ungated", "slvt"):
+    for variant in ("good", "long_path", "late_clock", "ungated", "slvt", "held_gate"):
         files[f"netlists/tile_{variant}.v"] = tile_netlist(variant)
     files["netlists/top_one_net.spef"] = spef("abt_top", "clock_root", "u_clock_root:Y", "u_active:CLK")
     files["netlists/tile_one_net.spef"] = spef("abt_tile", "gated_clock", "u_gate:GCLK", "u_stage_0:CLK")
