@@ -612,10 +612,15 @@ flat_timing.tcl reports setup and hold WNS and TNS, the worst slack of the
 paths into and out of the tiles, and the worst paths in the folder. A
 register input that no clock captures fails the run, because its paths
 would be missing from the slack. Inputs that are constant or bounded only
-by a set_max_delay are not counted as such. Note that a constant 1 on the
-enable or test pin of an ASAP7 clock gate makes the timer disable the
-gate's clock arc, so in shift mode, with scan_en held at 1, every register
-behind a clock gate is untimed.
+by a set_max_delay are not counted as such. A constant 1 on the enable or
+test pin of an ASAP7 clock gate makes the timer disable the gate's clock
+arc, which would leave every register behind the gate untimed. In shift
+mode flat_design.tcl therefore moves the SDC's case on scan_en from the
+port to the loads of its buffer and inverter tree, with the tree's
+inversions, and leaves only the clock gates' pins free. A free test pin
+passes the clock, as the held one does. Those gate pins are not counted
+as untimed. A clock gate pin still at 1 after that is reported, and its
+registers fail the run as untimed.
 
 insertion.tcl takes the latency of every flip-flop clock pin of core_clk
 midway between its early and late arrival, as sign-off does, less the
@@ -720,7 +725,7 @@ tile_long_path.v              120 inverters between two tile registers          
 tile_late_clock.v             48 buffers on the clock of half the tile registers    1
 tile_good.v, LVT only         cells without Liberty                                 2
 tile_good.v, ideal clocks     insertion delay without a tree                        2
-tile_good.v, shift            registers behind clock gates untimed                  1
+tile_held_gate.v              the tile's clock gate enable tied high, func mode     1
 top_one_net.spef and          parasitics of one net for each level                  2
 tile_one_net.spef
 latency, no case files        tests/cases/metrics holds no vectors                  2
