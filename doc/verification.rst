@@ -538,6 +538,8 @@ flat_timing.tcl      L2, L3     flat_CHECK_MODE_CORNER_wns_ps and _tns_ps     0 
 insertion.tcl        L9, L10    clock_insertion_max_MODE_CORNER_ps,           595 ps, 100 ps
                                 clock_skew_MODE_CORNER_ps
 latency.sh           L8         latency_cycles                                32 cycles
+scan_paths.tcl       none       scan_paths_enable, scan_paths_lockup          every scan flop and
+                                                                              lockup latch
 ==================== ========== ============================================= ==================
 
 LEVEL is abt_tile, abt_top or block, and every bar applies to all three.
@@ -621,6 +623,18 @@ inversions, and leaves only the clock gates' pins free. A free test pin
 passes the clock, as the held one does. Those gate pins are not counted
 as untimed. A clock gate pin still at 1 after that is reported, and its
 registers fail the run as untimed.
+
+scan_paths.tcl is the proof for the one timing exception inside a clock:
+the func SDC of the top sets a false path for setup to every scan data
+input (SI of the scan flip-flops, D of the lockup latches and the tiles'
+scan_in pins). It holds if no such input can reach a functional register
+in func mode. The script reads both netlists flat, without parasitics, with
+the func SDC, and checks that every scan flip-flop's SE pin is held at 0
+by the case on scan_en, so that the flop takes D, and that every lockup
+latch drives, through buffers and inverters, only SI pins of scan
+flip-flops and scan_out ports. One flip-flop or latch that breaks either
+rule fails the run, and a design without scan flip-flops cannot be
+measured (exit 2).
 
 insertion.tcl takes the latency of every flip-flop clock pin of core_clk
 midway between its early and late arrival, as sign-off does, less the
@@ -726,6 +740,11 @@ tile_late_clock.v             48 buffers on the clock of half the tile registers
 tile_good.v, LVT only         cells without Liberty                                 2
 tile_good.v, ideal clocks     insertion delay without a tree                        2
 tile_held_gate.v              the tile's clock gate enable tied high, func mode     1
+tile_loose_scan.v             a scan flip-flop's SE driven by the active input      1
+                              (scan_paths.tcl)
+tile_lockup_data.v            a lockup latch also drives a functional D pin         1
+                              (scan_paths.tcl)
+tile_good.v, scan_paths.tcl   no scan flip-flop                                     2
 top_one_net.spef and          parasitics of one net for each level                  2
 tile_one_net.spef
 latency, no case files        tests/cases/metrics holds no vectors                  2

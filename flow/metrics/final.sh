@@ -50,6 +50,15 @@ flat() {
     ABT_OUT=$out/$name sta -no_splash -exit flow/metrics/$script
 }
 
+# The same session on the netlists alone, for checks that need no delays
+netlists() {
+  local corner=$1 mode=$2 script=$3 name=$4
+  mkdir -p "$out/$name"
+  env ABT_CORNER=$corner ABT_MODE=$mode ABT_TOP_NETLIST=$top/6_final.v ABT_TILE_NETLIST=$tile/6_final.v \
+    ABT_TOP_SPEF=none ABT_TILE_SPEF=none ABT_CLOCKS=propagated \
+    ABT_OUT=$out/$name sta -no_splash -exit flow/metrics/$script
+}
+
 odb_python() {
   openroad -no_splash -no_init -exit -python "$@"
 }
@@ -64,6 +73,7 @@ for corner in SS FF; do
   done
 done
 step insertion flat SS func insertion.tcl insertion
+step scan_paths netlists SS func scan_paths.tcl scan_paths
 
 # ----------------------------------------------------------------------------
 # Utilization, Vt and clock gating

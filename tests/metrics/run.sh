@@ -71,6 +71,14 @@ expect flat_timing_ideal_insertion 2 "needs propagated clocks" flat insertion.tc
 wait
 expect flat_timing_shift 0 "^PASS flat_hold_shift_SS" flat flat_timing.tcl tile_good.v flat_shift ABT_MODE=shift &
 expect flat_timing_held_gate 1 "register pins are untimed" flat flat_timing.tcl tile_held_gate.v flat_held_gate
+wait
+expect scan_paths_good 0 "^PASS scan_paths_lockup" flat scan_paths.tcl tile_scan.v scan_paths_good &
+expect scan_paths_loose_enable 1 "^FAIL scan_paths_enable" flat scan_paths.tcl tile_loose_scan.v scan_paths_loose
+wait
+expect scan_paths_lockup_data 1 "^FAIL scan_paths_lockup: .* drives .*u_lockup_load/D" \
+  flat scan_paths.tcl tile_lockup_data.v scan_paths_lockup_data &
+expect scan_paths_no_scan 2 "has no scan flip-flop" flat scan_paths.tcl tile_good.v scan_paths_no_scan
+wait
 expect flat_timing_one_net_spef 2 "loaded drivers lack parasitics" flat flat_timing.tcl tile_good.v flat_one_net \
   ABT_TOP_SPEF=$netlists/top_one_net.spef ABT_TILE_SPEF=$netlists/tile_one_net.spef
 wait

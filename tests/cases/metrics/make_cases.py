@@ -85,6 +85,15 @@ def tile_netlist(variant):
                 data = f"path_{index}"
         body.append(f"  {cell('DFFHQNx1', flavour)} u_stage_{stage} (.CLK({clock}), .D({data}), .QN(stage_{stage}));")
         data = f"stage_{stage}"
+    if variant in ("scan", "loose_scan", "lockup_data"):
+        # Two scan flip-flops joined by a lockup latch
+        enable = "active" if variant == "loose_scan" else "scan_en"
+        body.append(f"  {cell('SDFHx1')} u_scan_0 (.CLK({gated}), .D(v_valid), .SI(hold), .SE(scan_en), .QN(scan_0));")
+        body.append(f"  {cell('DLLx1')} scan_lockup_0 (.CLK(core_clk), .D(scan_0), .Q(lockup_0));")
+        body.append(f"  {cell('SDFHx1')} u_scan_1 (.CLK({gated}), .D(v_valid), .SI(lockup_0), .SE({enable}), "
+                    f".QN(scan_1));")
+        if variant == "lockup_data":
+            body.append(f"  {cell('DFFHQNx1')} u_lockup_load (.CLK({gated}), .D(lockup_0), .QN(lockup_load));")
     body.append(f"  {cell('INVx1')} u_result (.A({data}), .Y(res_valid));")
     return module("abt_tile", TILE_PORTS, body)
 
@@ -277,7 +286,8 @@ def report(run, standard, macro, flat_check=False):
 
 def cases():
     files = {"netlists/abt_tile.lef": tile_abstract(), "netlists/top.v": top_netlist()}
-    for variant in ("good", "long_path", "late_clock", "ungated", "slvt", "held_gate"):
+    for variant in ("good", "long_path", "late_clock", "ungated", "slvt", "held_gate", "scan", "loose_scan",
+                    "lockup_data"):
         files[f"netlists/tile_{variant}.v"] = tile_netlist(variant)
     files["netlists/top_one_net.spef"] = spef("abt_top", "clock_root", "u_clock_root:Y", "u_active:CLK")
     files["netlists/tile_one_net.spef"] = spef("abt_tile", "gated_clock", "u_gate:GCLK", "u_stage_0:CLK")
