@@ -12,3 +12,17 @@ abt_tile,setup_slack_ns,0.001991
 abt_tile,synth_cells,54286
 abt_tile,timed_endpoints,19396
 abt_tile,wire_length_um,236293
+abt_top,bench_score_tile_cycles,512
+abt_top,cell_area_um2,7100.59
+abt_top,core_area_um2,246944
+abt_top,die_area_um2,251295
+abt_top,excepted_endpoints,7815
+abt_top,exceptions,19
+abt_top,hold_slack_ns,-0.332224
+abt_top,max_delays_ns,0.8333
+abt_top,period_ns,0.8333
+abt_top,power_mw,513.894
+abt_top,setup_slack_ns,-1.46138
+abt_top,synth_cells,23866
+abt_top,timed_endpoints,44939
+abt_top,wire_length_um,2.4508e+06
