@@ -713,6 +713,30 @@ database has a clock tree, and core_clk drives every clock load of the top
 directly, so the insertion figure only shows that the script runs at full
 size.
 
+On the final databases and netlists of both levels (run top_signoff_2,
+runs/top_signoff_2.rst), flow/metrics/final.sh gave the following results.
+
+=================== ================================================ ==================================
+Script              Input                                            Result
+=================== ================================================ ==================================
+utilization.py      final tile and top databases                     tile 63.08%, top 30.94% of open
+                                                                     rows
+vt_share.py         the same                                         2.01% tile, 4.00% top, 2.09% block
+gated_share.py      the same                                         99.94% tile, 95.31% top, 99.55%
+                                                                     block
+flat_timing.tcl     final netlists and SPEF, func SS                 setup −1,461.4 ps, hold −332.2 ps
+flat_timing.tcl     the same, func FF                                setup −789.0 ps, hold −329.9 ps
+flat_timing.tcl     the same, shift SS                               setup −633.4 ps, hold −332.2 ps,
+                                                                     0 register pins untimed
+insertion.tcl       the same, func SS                                679.6 to 1,173.8 ps, skew 494.2 ps
+scan_paths.tcl      final netlists, func                             83,986 scan flops with SE at 0,
+                                                                     64 lockup latches into SI only
+latency.sh          RTL, case small                                  26 cycles
+power_ratio.py      the six power runs of top_signoff_2              partial 53.3% and idle 2.6% for
+                                                                     the block, 82.0% and 8.6% for the
+                                                                     top's own cells
+=================== ================================================ ==================================
+
 8.7 Tests of the scripts
 ------------------------
 

@@ -61,3 +61,4 @@ top_route_11,5_1_grt (own stage; ten iterations; layer adjustments 0.15/0.10/0.0
 top_route_12,5_2_route (first pass only; by hand on the global route of top_route_11),,,,36392,343928,
 top_route_13,5_1_grt (trial: band and west strip placed at 45% density; stopped after global routing),-161.3,-86167.4,-184.0,40995,,
 top_signoff_1,6_final on the route of top_route_12; sign-off in groups,-1461.4,-948400.0,-332.2,,,7101
+top_signoff_2,6_final of top_signoff_1; whole sign-off run in one call,-1461.4,-948400.0,-332.2,,,7101

@@ -28,8 +28,9 @@ coverage runs in CI from here on.
 The tile is signed off: rebuilt from the checkout, its whole `signoff
 run` on the routed tile ends SIGNOFF PASS (run tile_signoff_2,
 runs/tile_signoff_2.rst). The top has a finished layout and GDS, written
-on the first pass of detailed routing, and its `signoff run` has run on it
-in groups (run top_signoff_1, runs/top_signoff_1.rst). It is not signed
+on the first pass of detailed routing. Its whole `signoff run` has run on
+it in one call (run top_signoff_2, runs/top_signoff_2.rst), after a first
+run in groups (top_signoff_1, runs/top_signoff_1.rst). It is not signed
 off. Global routing ends with an overflow of 36,392 at the centre of the
 band and the SRAM row (run top_route_11, runs/top_route_9.rst), and the
 first detailed routing pass leaves shorts and spacing errors under the V
@@ -62,18 +63,20 @@ been measured so far.
 | Top after the clock tree | ≥ 0 setup and hold | −134.6 ps setup, −111.0 ps hold (flow's own figures), 9,188 hold buffers | top_cts_13 (open) |
 | Top global routing | no overflow | 36,392 after ten iterations with lower layer adjustments (187,530 after five with the platform's, run top_route_8); at the centre of the band and SRAM row; setup −1,373.0 ps, hold −377.0 ps at global routing | top_route_11, runs/top_route_9.rst (open) |
 | Top detailed routing | no violation | 343,928 violations after the first pass (top_route_12); in the finished layout 105,848 shorts, 0 of 46,212 nets open, LVS 1,128 shorts, DRC fails 24 of 27 rules on 511 sampled windows | top_route_12, top_signoff_1 (open) |
-| Top setup and hold, routed | ≥ 0 | −1,461.4 ps setup at SS (5,781 endpoints), −332.2 ps hold at SS, −329.9 ps at FF | top_signoff_1 (open) |
-| Top sign-off | SIGNOFF PASS | 17 checks pass (design, bench, coverage and mutants passed on the same RTL before); routing, slack and clocks open; ir, drc, lvs and electrical fail; goals and record not run in one run | top_signoff_1 (open) |
+| Top setup and hold, routed | ≥ 0 | −1,461.4 ps setup at SS (5,781 endpoints), −332.2 ps hold at SS, −329.9 ps at FF | top_signoff_1, top_signoff_2 (open) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, ir, drc, lvs, slack, clocks and electrical open; goals and record failed only on their stale pending rows, since removed | top_signoff_2 (open) |
+| Flat timing, both levels | ≥ 0 | func SS setup −1,461.4 ps, hold −332.2 ps; func FF setup −789.0 ps, hold −329.9 ps; shift SS setup −633.4 ps, hold −332.2 ps; 0 untimed register pins | flow/metrics/flat_timing.tcl, top_signoff_2 (open) |
+| Func false path to scan data inputs | proof | 83,986 scan flops with SE held at 0, 64 lockup latches drive only scan inputs | flow/metrics/scan_paths.tcl, top_signoff_2 |
 | Tile utilization | 58% start | 58.6% placed, 63.1% routed | tile_place_4, flow/metrics/utilization.py on the routed tile |
-| Top utilization | 52% start | 18.4% synthesized (band 25.92 um since run top_place_17) | flow/floorplan.py (open) |
+| Top utilization | 52% start | 18.4% synthesized (band 25.92 um since run top_place_17); 30.94% of the open rows, final | flow/floorplan.py, flow/metrics/utilization.py (open) |
 | Outline aspect ratio | about 1.3:1 | 1.304 (572.4 x 439.02 um) | flow/floorplan.py derivation |
 | Channels between tiles | ≤ 12 um | 4.32 and 2.16 um | flow/floorplan.py derivation (row channels 5.94 um until run top_place_16) |
 | Tile cells (estimate 26,000) | locked 52,000 planned | 54,286 | tile synthesis, runs/cell_count.rst |
 | Top own cells (estimate 16,000) | locked 32,000 planned | 23,895 | top synthesis of run top_place_16 |
-| Flip-flops behind clock gates | ≥ 92% | tile 99.94%, top 95.89%, block 99.60% (placed) | flow/metrics/gated_share.py |
-| SLVT share | ≤ 28% | tile 0.16%, top 0.11% (placed) | flow/metrics/vt_share.py |
+| Flip-flops behind clock gates | ≥ 92% | tile 99.94%, top 95.31%, block 99.55% (final) | flow/metrics/gated_share.py, top_signoff_2 |
+| SLVT share | ≤ 28% | tile 2.01%, top 4.00%, block 2.09% (final) | flow/metrics/vt_share.py, top_signoff_2 |
 | Clock insertion, skew | 595 ps, 100 ps | 679.6 to 1,173.8 ps, skew 494.2 ps, flat at SS on the final netlists | flow/metrics/insertion.tcl, top_signoff_1 (open) |
-| Power ratios idle, partial | ≤ 15%, ≤ 65% | tile 1.7% and 48.9% of 23.69 mW; top 89.5% and 97.9% of 513.89 mW with every tile counted at its full-load power, 60.1% and 92.1% without the tiles | sign-off power runs of top_signoff_1 (open for the top) |
+| Power ratios idle, partial (standard cells) | ≤ 15%, ≤ 65% | block 2.6% and 53.3% of 436.59 mW; tile 1.7% and 48.9% of 23.69 mW; top's own cells 8.6% and 82.0% of 57.58 mW | flow/metrics/power_ratio.py on the power runs of top_signoff_2 (open for the top's cells) |
 | Top static IR drop | 1.7% | 2.23% VDD, 2.15% VSS | top_signoff_1 (open) |
 
 ## Layout of the repository
