@@ -728,6 +728,8 @@ flat_timing.tcl     final netlists and SPEF, func SS                 setup −1,
 flat_timing.tcl     the same, func FF                                setup −789.0 ps, hold −329.9 ps
 flat_timing.tcl     the same, shift SS                               setup −633.4 ps, hold −332.2 ps,
                                                                      0 register pins untimed
+flat_timing.tcl     the same, shift FF                               setup −317.1 ps, hold −329.9 ps,
+                                                                     0 register pins untimed
 insertion.tcl       the same, func SS                                679.6 to 1,173.8 ps, skew 494.2 ps
 scan_paths.tcl      final netlists, func                             83,986 scan flops with SE at 0,
                                                                      64 lockup latches into SI only

@@ -107,13 +107,13 @@ Mode/corner Setup WNS    Setup into   Setup out of Hold WNS     Hold into    Hol
 func SS     −1,461.4     −684.4       −68.8        −332.2       +142.4       −171.1
 func FF     −789.0       −297.1       +181.9       −329.9       +14.1        −165.9
 shift SS    −633.4       +4,098.4     +3,981.7     −332.2       +142.4       −171.1
+shift FF    −317.1       +4,360.8     +4,015.2     −329.9       +14.1        −165.9
 =========== ============ ============ ============ ============ ============ ============
 
 The flat worst slacks equal sign-off's at the same corner and mode, so the
 tile's timing views do not hide a path of the top. No register pin was
-left untimed in any of these runs. The flat shift run at FF was still
-running when this record was written; see the README for its figure once it
-lands.
+left untimed in any of these runs. In shift mode the setup misses are the
+job configuration's bound into the column drive registers, as in sign-off.
 
 Shift mode at SS first ran with the SDC's case on scan_en at the port. The
 timer then disabled the clock arc of every ASAP7 clock gate whose test pin

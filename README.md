@@ -65,7 +65,7 @@ been measured so far.
 | Top detailed routing | no violation | 343,928 violations after the first pass (top_route_12); in the finished layout 105,848 shorts, 0 of 46,212 nets open, LVS 1,128 shorts, DRC fails 24 of 27 rules on 511 sampled windows | top_route_12, top_signoff_1 (open) |
 | Top setup and hold, routed | ≥ 0 | −1,461.4 ps setup at SS (5,781 endpoints), −332.2 ps hold at SS, −329.9 ps at FF | top_signoff_1, top_signoff_2 (open) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, ir, drc, lvs, slack, clocks and electrical open; goals and record failed only on their stale pending rows, since removed | top_signoff_2 (open) |
-| Flat timing, both levels | ≥ 0 | func SS setup −1,461.4 ps, hold −332.2 ps; func FF setup −789.0 ps, hold −329.9 ps; shift SS setup −633.4 ps, hold −332.2 ps; 0 untimed register pins | flow/metrics/flat_timing.tcl, top_signoff_2 (open) |
+| Flat timing, both levels | ≥ 0 | func SS setup −1,461.4 ps, hold −332.2 ps; func FF setup −789.0 ps, hold −329.9 ps; shift SS setup −633.4 ps, hold −332.2 ps; shift FF setup −317.1 ps, hold −329.9 ps; 0 untimed register pins | flow/metrics/flat_timing.tcl, top_signoff_2 (open) |
 | Func false path to scan data inputs | proof | 83,986 scan flops with SE held at 0, 64 lockup latches drive only scan inputs | flow/metrics/scan_paths.tcl, top_signoff_2 |
 | Tile utilization | 58% start | 58.6% placed, 63.1% routed | tile_place_4, flow/metrics/utilization.py on the routed tile |
 | Top utilization | 52% start | 18.4% synthesized (band 25.92 um since run top_place_17); 30.94% of the open rows, final | flow/floorplan.py, flow/metrics/utilization.py (open) |
