@@ -158,10 +158,18 @@ has one source and runs one way. At W = 32 dO stood at both ends of the row
 and t on both sides of V, so the row and t buses crossed the centre cut
 twice (design review row V2). At 11 um channels the row is 493 um long. Two
 tiers are used only if that is wider than the core, which it is not here
-(the core is 507.6 um wide). The spare width is shared out to the
-channels, which become 11.88 um each, so
-that no open area is left beside the macros where top cells would sit far
-from the band. The pin channels and a 1.08 um halo around the row are hard
+(the core is 507.6 um wide). The spare width was first shared out evenly,
+11.88 um to each channel. Global routing then overflowed only in the two
+facing channels of the V group, where all four V macros' read data turn
+into the band for the one V capture register: 687 after five iterations
+and 177 after fifteen (runs top_route_14 and top_route_15). The t and L/D
+macros have 140 pins each and need far less, so their channels are cut to
+5.4 um, the dO channels keep 11.016 um, and all the spare width goes to
+the four V channels, which become 21.06 um each. The facing gap in the
+middle of the V group is then 42.1 um wide. A global route of the tree
+stage's database on this row ended with no overflow after 15 iterations
+(run top_route_16). No open area is left beside the macros where top cells
+would sit far from the band. The pin channels and a 1.08 um halo around the row are hard
 blockages. The macros themselves are left out of the blockages, because
 the global placer counts a blockage over a macro twice (run top_place_1).
 

@@ -37,6 +37,13 @@ COLUMN_CHANNEL = 4.32   # between tile columns
 # eight rows that their buffers need, and the band takes the height.
 ROW_CHANNEL    = 2.16
 PIN_CHANNEL    = 11.016 # beside each SRAM's pin edge
+# The t and L/D macros have 140 pins on their edge, against 523 on a
+# 64 x 256 macro, so their channels carry little. With every channel
+# 11.88 um wide, global routing overflowed only in the two facing channels
+# of the V group, where all four V macros' read data turn into the band for
+# the one V capture register (runs top_route_14 and 15). Their width goes
+# to the V channels.
+CHANNEL_OF     = {"t": 5.4, "ld": 5.4}
 SRAM_HALO      = 1.08
 TIER_GAP       = 2.16
 WINDOW_WIDTH   = 4.32   # reserved sites for clock buffers and repeaters
@@ -161,11 +168,12 @@ def scan_increment(counts):
 # Derivation
 # ----------------------------------------------------------------------------
 
-def sram_tier(names, sizes, channel=PIN_CHANNEL):
+def sram_tier(names, sizes, channels=None):
     """Slots of one tier, pins facing the die centre, with their channels."""
     slots = []
     x = 0.0
     for index, name in enumerate(names):
+        channel = (channels or {}).get(name, PIN_CHANNEL)
         width, height = sizes[MASTERS[name.split()[0]]]
         west_half = index < len(names) / 2
         if west_half:
@@ -193,14 +201,24 @@ def outline(tile_width, tile_core, regions, sizes):
     if max(width for _, width, _ in tiers) > core_width - 2 * SRAM_HALO:
         return None
 
-    # Spare width widens the pin channels, so that no open area is left
-    # beside the SRAMs where the top's cells would sit far from the band.
+    # Spare width widens the V macros' pin channels, so that no open area
+    # is left beside the SRAMs where the top's cells would sit far from the
+    # band. The t and L/D macros' channels are narrowed to what their pins
+    # need and give their width to V too.
     widened = []
     for slots, width, height in tiers:
         names = [slot["name"] for slot in slots]
-        spare = (core_width - 2 * SRAM_HALO - width) / len(names)
-        channel = int((PIN_CHANNEL + spare) / SITE_WIDTH) * SITE_WIDTH - SITE_WIDTH
-        widened.append(sram_tier(names, sizes, channel))
+        narrowed = sum(PIN_CHANNEL - CHANNEL_OF.get(name.split()[0], PIN_CHANNEL) for name in names)
+        widening = [name for name in names if name.split()[0] == "v"]
+        spare = (core_width - 2 * SRAM_HALO - width + narrowed) / max(1, len(widening))
+        channels = {}
+        for name in names:
+            kind = name.split()[0]
+            if kind == "v":
+                channels[name] = int((PIN_CHANNEL + spare) / SITE_WIDTH) * SITE_WIDTH - SITE_WIDTH
+            else:
+                channels[name] = CHANNEL_OF.get(kind, PIN_CHANNEL)
+        widened.append(sram_tier(names, sizes, channels))
     tiers = widened
     sram_height = sum(height for _, _, height in tiers) + TIER_GAP * (len(tiers) - 1) + SRAM_HALO
 
