@@ -74,3 +74,7 @@ top_route_14,global routing probe on top_cts_14 (five iterations),,,,687,,
 top_route_15,global routing probe on top_cts_14 (15 iterations),,,,177,,
 tile_signoff_3,6_final before the hold ECO; stopped after 21 checks,6.5,0,-1.1,,0,
 tile_signoff_4,6_final of tile_eco_2; whole sign-off SIGNOFF PASS,6.5,0,3.3,,0,
+top_place_21,3_place (V pin channels 21.06 um; t and L/D channels 5.4 um),15.1,0,,,,
+top_cts_15,4_cts of top_place_21 (lockup latches still on the register tree),-70.6,-752.3,-214.1,,,
+top_route_16,global routing probe on top_cts_15 (15 iterations),,,,0,,
+top_cts_16,4_cts (lockup latches between tiles on their tiles' H-tree leaves),-75.1,-1125.5,-67.7,,,

@@ -254,6 +254,17 @@ foreach channel [list $channel_west $channel_east] pair [list [list $column0 $co
     }
   }
 }
+# Each lockup latch between tiles is clocked from its launching tile's
+# leaf, which it joins before the leaves are balanced.
+foreach entry $::abt_tile_lockups {
+  lassign $entry latch tile
+  set leaf_net [[[$block findInst $tile] findITerm core_clk] getNet]
+  if {$leaf_net eq "NULL"} {
+    utl::error FLW 37 "clock_htree: tile $tile has no leaf for lockup latch $latch"
+  }
+  [[$block findInst $latch] findITerm CLK] connect $leaf_net
+}
+puts "clock_htree: [llength $::abt_tile_lockups] lockup latches on their tiles' leaves"
 set htree_loads [abt_loads $htree_net]
 abt_chain clock_htree_delay $tap_net $htree_loads 1 $channel_middle [expr {$spine_y - 4.0}] -1.5
 odb::dbNet_destroy $htree_net

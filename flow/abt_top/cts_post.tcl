@@ -165,6 +165,17 @@ set_dont_touch $clock_gates
 repair_timing_helper -max_buffer_percent 50
 unset_dont_touch $clock_gates
 
+# Hold endpoints that the repair leaves
+# ----------------------------------------------------------------------------
+# The register tree and the gated trees agree at SS but not at FF, where
+# the register tree's longer wires keep more of their delay: registers of
+# the two were 166 ps apart at FF, and repair_timing stopped with RSZ-0064
+# at -67.8 ps on scan links between them, having added 116 buffers (run
+# top_cts_16). Each endpoint that it leaves gets a chain of delay buffers
+# at its own pin, as many as its slack needs, where its setup slack allows.
+source $::env(ABT_ROOT)/flow/abt_top/hold_fix.tcl
+abt_hold_fix 6.0
+
 detailed_placement
 check_placement -verbose
 global_connect

@@ -92,6 +92,32 @@ foreach inst [$block getInsts] {
 }
 puts "cts_pre: [llength $::abt_tile_clocks] tile clock pins taken off the tree"
 
+# A lockup latch between two tiles of a chain takes the launching tile's
+# clock (flow/abt_top/scan_stitch.tcl), so it goes with that tile's pin.
+# Left on the register tree, it was clocked at 616 ps at FF while its tile's
+# pin was at 208 ps, and the 13 latches after the tiles of the west column
+# missed hold by up to 134.7 ps (run top_cts_14). Each is taken off here
+# and joins its tile's H-tree leaf in clock_htree.tcl.
+set ::abt_tile_lockups {}
+foreach inst [$block getInsts] {
+  if {![regexp {^scan_lockup_[0-9]+_([1-9][0-9]*)$} [$inst getName]]} {
+    continue
+  }
+  set d_net [[$inst findITerm D] getNet]
+  set launcher ""
+  foreach iterm [$d_net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "abt_tile"} {
+      set launcher [[$iterm getInst] getName]
+    }
+  }
+  if {$launcher eq ""} {
+    utl::error FLW 36 "cts_pre: lockup latch [$inst getName] is not driven by a tile"
+  }
+  lappend ::abt_tile_lockups [list [$inst getName] $launcher]
+  [$inst findITerm CLK] disconnect
+}
+puts "cts_pre: [llength $::abt_tile_lockups] lockup latches between tiles taken off the tree"
+
 # The platform estimates clock wires at 51 ohm/um. The tree runs on M4 to
 # M7, and M5 (19 ohm/um) stands for it.
 set_wire_rc -clock -layer M5

@@ -1,0 +1,65 @@
+# ============================================================================
+# hold_fix.tcl
+# Delay buffers at the pins of hold endpoints that timing repair leaves
+# ============================================================================
+
+# Each endpoint whose hold slack is under margin (ps) gets a chain of
+# BUFx2 (RVT) at its own pin: as many as the slack needs at the fast
+# corner's delay of one buffer, and no more than its setup slack takes at the
+# slow corner's. Other loads of the net keep their timing. Three rounds
+# settle endpoints whose paths share buffers.
+proc abt_hold_fix {margin} {
+  set cell [get_lib_cells */BUFx2_ASAP7_75t_R]
+  if {[llength $cell] == 0} {
+    utl::error FLW 38 "hold_fix: BUFx2_ASAP7_75t_R is not in the libraries"
+  }
+  set cell [lindex $cell 0]
+  set fast_delay 12.0
+  set slow_delay 25.0
+  set inserted 0
+  set skipped {}
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 20000 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      break
+    }
+    # The paths are read before any change, which invalidates them
+    set endpoints {}
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      if {![get_property $pin is_port]} {
+        lappend endpoints [list $pin [get_property $path slack]]
+      }
+    }
+    set round_inserted 0
+    foreach endpoint $endpoints {
+      lassign $endpoint pin slack
+      set name [get_full_name $pin]
+      set setup [get_property $pin slack_max]
+      set count [expr {int(ceil(($margin - $slack) / $fast_delay))}]
+      if {$setup ne "INF" && $setup < ($count + 1) * $slow_delay} {
+        set count [expr {int(floor($setup / $slow_delay)) - 1}]
+      }
+      if {$count < 1} {
+        dict set skipped $name [format "hold %.1f ps, setup %s ps" $slack $setup]
+        continue
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        incr inserted
+        insert_buffer -buffer_cell [get_name $cell] -load_pins $pin \
+          -buffer_name abt_hold_fix$inserted -net_name abt_hold_fix_net$inserted
+      }
+      incr round_inserted $count
+    }
+    puts [format "hold_fix: round %d, %d endpoints under %.1f ps, %d buffers" $round [llength $paths] $margin $round_inserted]
+    if {$round_inserted == 0} {
+      break
+    }
+  }
+  dict for {name reason} $skipped {
+    puts "hold_fix: left $name ($reason)"
+  }
+  puts "hold_fix: $inserted buffers in all, [dict size $skipped] endpoints left"
+  return $inserted
+}
