@@ -211,7 +211,8 @@ $(STAMPS)/top_cts.done: $(STAMPS)/top_cts.hash $(STAMPS)/top_place.done
 route-top: $(STAMPS)/top_route.done
 
 $(STAMPS)/top_route.hash: $(STAMPS)/top_cts.hash FORCE
-	@$(STAMP) $@ $(STAMPS)/top_cts.hash flow/abt_top/grt_pre.tcl flow/abt_top/global_route_congested.tcl
+	@$(STAMP) $@ $(STAMPS)/top_cts.hash flow/abt_top/grt_pre.tcl flow/abt_top/global_route_congested.tcl \
+	  flow/abt_top/route.mk
 
 # Global routing is the project's own stage, which keeps its result while
 # the top still overflows (flow/abt_top/global_route_congested.tcl).

@@ -138,22 +138,10 @@ export GDS_ALLOW_EMPTY = fakeram.*
 
 export PRE_GLOBAL_ROUTE_TCL = $(ABT_ROOT)/flow/abt_top/grt_pre.tcl
 
-# The present floorplan does not route cleanly: with the layer adjustments
-# of grt_pre.tcl, global routing still overflowed by 45,851 after ten
-# iterations, horizontally in the band and the SRAM row (run top_route_10,
-# runs/top_route_9.rst). So that the layout and its sign-off figures exist,
-# routing goes on with the overflow: ten overflow iterations, no repair at
-# global routing, and detailed routing stopped after its first pass, leaving
-# the violations for sign-off to count. The first pass took 95 minutes and
-# left 343,928 violations, and the second had covered a fifth of the die
-# after 27 minutes (run top_route_11), so -droute_end_iter 0 ends the route
-# after the first pass.
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR      = 1
-export DETAILED_ROUTE_END_ITERATION = 0
-# Each antenna repair round reruns the whole detailed route, so this pass
-# leaves antennas to sign-off's antenna check.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Global and detailed routing settings are kept in route.mk, which only the
+# routing stage's hash covers, so that a change there reruns routing alone.
+include $(ABT_ROOT)/flow/abt_top/route.mk
+
 export ADDITIONAL_GDS       = $(WORK_HOME)/results/asap7/abt_tile/base/6_final.gds
 export PRE_FINAL_REPORT_TCL = $(ABT_ROOT)/flow/abt_top/final_pre.tcl
 export SKIP_REPORT_METRICS  = 1
