@@ -78,3 +78,8 @@ top_place_21,3_place (V pin channels 21.06 um; t and L/D channels 5.4 um),15.1,0
 top_cts_15,4_cts of top_place_21 (lockup latches still on the register tree),-70.6,-752.3,-214.1,,,
 top_route_16,global routing probe on top_cts_15 (15 iterations),,,,0,,
 top_cts_16,4_cts (lockup latches between tiles on their tiles' H-tree leaves),-75.1,-1125.5,-67.7,,,
+top_cts_17,4_cts (hold_fix.tcl at the pins: 500 buffers; 16 port endpoints left where setup and hold conflict),-75.4,-1176.1,-63.5,,,
+top_cts_18,4_cts trial: ungated register tree balanced to the gated registers before the H-tree (one delay buffer out),,,,,,
+top_cts_19,4_cts trial: as top_cts_18 with buffers at most 40 um apart and 30 um sink clusters (hold_fix 227 buffers),-71.8,-2925.2,-12.1,,,
+top_cts_20,4_cts trial: SRAM clock buffers beside their tree driver (SRAMs climbed the whole tree; taken back),-75.7,-7312.7,4.8,,,
+top_cts_21,4_cts trial: balance after the SRAM climb (removed buffers that fed gated trees; taken back),,,,,,

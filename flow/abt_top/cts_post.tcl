@@ -78,6 +78,7 @@ foreach entry $::abt_sram_clocks {
 # Tile clocks
 # ----------------------------------------------------------------------------
 
+source $::env(ABT_ROOT)/flow/abt_top/clock_balance.tcl
 source $::env(ABT_ROOT)/flow/abt_top/clock_htree.tcl
 
 # ----------------------------------------------------------------------------

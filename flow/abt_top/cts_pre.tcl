@@ -118,6 +118,21 @@ foreach inst [$block getInsts] {
 }
 puts "cts_pre: [llength $::abt_tile_lockups] lockup latches between tiles taken off the tree"
 
+# ----------------------------------------------------------------------------
+# Tree builder arguments
+# ----------------------------------------------------------------------------
+
+# The stage reads these after this hook. With the builder's own spacing,
+# the register tree's long unbuffered runs kept their wire delay at FF
+# while the compact gated trees got 35% faster, and registers of the two
+# that were level at SS stood 146 to 166 ps apart at FF (runs top_cts_16
+# and top_cts_17). With buffers at most 40 um apart and sink clusters at
+# most 30 um across, both kinds kept the same ratio of FF to SS arrival
+# (0.66 and 0.65), and hold repair needed 227 buffers at the pins instead
+# of 497 (runs top_cts_18 and top_cts_19).
+set ::env(CTS_BUF_DISTANCE)     40
+set ::env(CTS_CLUSTER_DIAMETER) 30
+
 # The platform estimates clock wires at 51 ohm/um. The tree runs on M4 to
 # M7, and M5 (19 ohm/um) stands for it.
 set_wire_rc -clock -layer M5
