@@ -164,6 +164,13 @@ set_dont_touch $clock_gates
 # The SRAM inputs need 50 ps of hold at every corner, about five buffers
 # each on the 2,100 inputs, which is over the repair's default share.
 repair_timing_helper -max_buffer_percent 50
+
+# The slew limit that grt_pre.tcl sets joins here too, after setup repair,
+# which it stalled (run top_cts_5). Left to the routing stage alone, 1,199
+# nets over it took repair_design 52 minutes on global-routing parasitics
+# (run top_route_17); most of them are long on placement already.
+set_max_transition 320 [current_design]
+repair_design_helper
 unset_dont_touch $clock_gates
 
 # Hold endpoints that the repair leaves

@@ -38,3 +38,19 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "grt_pre: non-default rule taken off $ndr_nets nets"
+
+# Legalization after the repairs of this stage goes through the region
+# spreading with a wide reach, as in the tree stage (cts_pre.tcl). The
+# stock reach of 500 sites and 100 rows left the lockup latch
+# scan_lockup_14_1 without a site after repair_design had added 2,366
+# buffers, and the stage stopped (DPL-0036, run top_route_17).
+if {[info commands ::abt_detailed_placement_builtin] eq ""} {
+  rename ::detailed_placement ::abt_detailed_placement_builtin
+}
+proc ::detailed_placement {args} {
+  source $::env(ABT_ROOT)/flow/abt_top/regions.tcl
+  if {[llength $args] == 0} {
+    set args {-max_displacement {3000 100}}
+  }
+  abt_legalize {*}$args
+}
