@@ -17,7 +17,9 @@ column names the test or run that covers it. Rows R1 to R10 come from the
 first review of the plan, rows S1 to S4 from a second review, and rows D1
 onwards from faults found while the specification was written. Rows V1 and
 V2 come from a review of the revision that followed the first full pass
-(W = 16, the top's band and fill pins, the clock budget).
+(W = 16, the top's band and fill pins, the clock budget). Rows D10 to D15
+are the findings of the review of the first full pass, and D16 a finding
+of the W = 16 top's tree stage.
 
 2 Findings
 ==========
@@ -128,4 +130,45 @@ V2   medium   With dO at both ends of the SRAM row and t   dO and L/D stand west
               on both sides of V, the row and t buses      (flow/floorplan.py). The row preload port    (flow/diag/cut_demand.tcl), before and
               crossed the centre cut twice, about 320      is 128 bits. The fill pins are spread over   after. Global routing without overflow
               more nets at the cut that overflowed.        the row to relieve its vertical entry.       before detailed routing.
+D11  high     Each tile column took its own copies of the  Each band bus crosses any vertical cut once, Cut demand at placement by driver
+              V and row data from the band's centre, so    and each column's drive registers tap it     (flow/diag/cut_demand.tcl): 1,247 nets at
+              about 1,350 repair and hold buffers, 396 V   where it passes the column                   the centre cut and 1,529 at the worst (run
+              and 257 row capture mux outputs crossed the  (abt_column_drive). The quarter is selected  top_place_22). Global routing with no
+              centre cuts: 2,200 to 3,300 nets (run        after the capture registers, so each bus is  overflow (runs top_route_17 and 18).
+              top_route_7).                                128 bits.
+D12  medium   The 259 fill pins entered in a 25 um slot    The fill pins are spread along the north     Global routing overflow maps
+              above the V macros, so their wires crowded   edge over the SRAM row, alternating M5 and   (runs/top_route_14_overflow.png,
+              the row's vertical entry there.              M7, which the macros leave free              runs/top_route_17_overflow_5.png): none at
+                                                           (flow/abt_top/pins.tcl). The fill bus still  the north edge. Fill port timing after
+                                                           crosses the centre and is counted in the cut routing (open).
+                                                           demand.
+D13  high     The top's tree reached the tile pins about   The trunk and H-tree run on M6 and M7 with a Tree stage reports (runs top_cts_14 to
+              440 ps after the block pin over 671 um of M5 rule of double width and spacing and LVT     top_route_18: tile pins 357.8 to 381.5 ps,
+              with repeaters every 60 um, and the tile     repeaters every 120 um; the tile's clock     still over the 300 ps share). Flat insertion
+              added 274 ps: flat insertion 679.6 to        cells are SLVT (215.9 ps mean insertion, run and skew report
+              1,173.8 ps (run top_signoff_1).              tile_cts_4).                                 (flow/metrics/insertion.tcl), not yet run at
+                                                                                                        W = 16.
+D14  high     The top's registers were delayed to match    Lockup latches between tiles are clocked     Tree stage of run top_route_18: 237 hold
+              the tiles', and repair then added 9,188 hold from their launching tile's H-tree leaf. The buffers (10 by repair, 227 at the pins),
+              buffers (W = 32). At W = 16 the lockup       tree builder's buffers stand at most 40 um   three port endpoints left. Sign-off hold at
+              latches between tiles hung on the register   apart in 30 um sink clusters, the ungated    FF (open until the top is routed).
+              tree (-214.1 ps at FF, run top_cts_15), and  tree is balanced to the gated trees
+              the ungated register tree and the gated      (clock_balance.tcl), and endpoints that
+              trees, level at SS, stood 146 to 166 ps      repair leaves get delay buffers at their
+              apart at FF (run top_cts_16).                pins (hold_fix.tcl).
+D15  high     With SKIP_INCREMENTAL_REPAIR = 1 nothing     The routing stage repairs design and timing  Routing stage of run top_route_18 (123 slew
+              repaired the nets that global routing        on global-routing parasitics                 nets left for it). Sign-off electrical and
+              lengthened: 4,176 slew pins and -1,461.4 ps  (flow/abt_top/route.mk). The tree stage      slack checks (open until the top is routed).
+              setup at sign-off (run top_signoff_1).       repairs slew against the 320 ps limit on
+                                                           placement parasitics first, which took 1,199
+                                                           nets out of the routing stage's 52-minute
+                                                           repair (run top_route_17).
+D16  high     fill_valid and out_ready reach clock-gate    Open. Candidates: shallower gated subtrees   Flow setup reports of runs top_cts_19 and
+              enables within the cycle (abt_fill_port,     with the gate clocked later, gates copied by top_route_18. Sign-off slack (open).
+              abt_output_fifo). A gate is clocked about    region beside their registers, or a
+              220 ps before its registers, the depth of    registered enable in the RTL, which would
+              its subtree, so the enable keeps about 120   change the ports' timing and needs a new
+              ps after the 415 or 335 ps budget, against   freeze.
+              about 160 ps of path: -60 to -95 ps at SS
+              (runs top_cts_19, top_route_18).
 ==== ======== ============================================ ============================================ ============================================

@@ -34,15 +34,18 @@ section 3.4).
 
 The tile is signed off at W = 16: rebuilt from the checkout with its hold
 ECO (run tile_eco_2), its whole `signoff run` ends SIGNOFF PASS (run
-tile_signoff_4, runs/tile_signoff_4.rst). The top is not signed off. The top is placed
-and through its clock tree stage on the routed tile's views, and a global
-routing probe of that database leaves an overflow of 177 after 15
-iterations, at the two facing pin channels of the V group (run
-top_route_15, runs/top_route_14.rst), against 36,392 at W = 32. No detailed route of the
-W = 16 top has been made, so the top's physical sign-off items stay open
-in signoff/pending. Every figure below names the run or script that
-measured it. W = 32 figures are kept where no W = 16 figure exists yet,
-and are marked so.
+tile_signoff_4, runs/tile_signoff_4.rst). The top is not signed off. With
+the V macros' pin channels widened inside the frozen outline, the top's
+own global routing stage, with the clock trunk's rule kept, ends with no
+overflow after 15 iterations (runs top_route_17 and top_route_18,
+runs/top_route_18.rst). Its tree stage now clocks the lockup latches from
+their tiles' leaves, builds the register tree with buffers at most 40 um
+apart and balances it to the gated trees, and needs 237 hold buffers
+(9,188 at W = 32). The detailed route of the W = 16 top has not been
+finished, so the top's physical sign-off items stay open in
+signoff/pending. Every figure below names the run or script that measured
+it. W = 32 figures are kept where no W = 16 figure exists yet, and are
+marked so.
 
 The following table gives the targets of the specification against what
 has been measured so far.
@@ -68,12 +71,12 @@ has been measured so far.
 | Tile static IR drop | 0.3% | 0.21% VDD, 0.19% VSS | tile_signoff_4 |
 | Mutants in the tile, all modules and control | 85%, 70% | 28 of 30, 15 of 20 | tile_signoff_4 |
 | Tile clock insertion | 230 ps share | 215.9 ps mean at SS after the tree stage | tile_cts_4 |
-| Top band cut demand | fits the tracks | 1,241 nets at the centre cut, 1,509 at the worst (2,200 to 3,300 at W = 32) | flow/diag/cut_demand.tcl, top_place_20 |
-| Top after the clock tree | ≥ 0 setup and hold | -61.8 ps setup, -134.7 ps hold (flow's figures; lockup latches and the fill port), 18 hold buffers (9,188 at W = 32) | top_cts_14 (open) |
-| Top global routing | no overflow | 177 after 15 iterations (687 after five), at the V group's pin channels | top_route_15 and top_route_14 probes (open) |
-| Top detailed routing, DRC, LVS | clean | not run at W = 16 | (open) |
+| Top band cut demand | fits the tracks | 1,247 nets at the centre cut, 1,529 at the worst (2,200 to 3,300 at W = 32); routed globally with no overflow | flow/diag/cut_demand.tcl, top_place_22 |
+| Top after the clock tree | ≥ 0 setup and hold | -71.8 ps setup (clock-gate enables from fill_valid and out_ready, fill data), -13.2 ps hold on three fill port control registers (flow's figures); 237 hold buffers (9,188 at W = 32) | top_route_18 tree stage (open) |
+| Top global routing | no overflow | none after 15 iterations (177 before the V channels were widened) | top_route_17, top_route_18 |
+| Top detailed routing, DRC, LVS | clean | not finished at W = 16 | (open) |
 | Top setup and hold, routed | ≥ 0 | not run at W = 16; -1,461.4 ps setup and -332.2 ps hold at W = 32 | top_signoff_2 (open) |
-| Clock insertion, skew | 595 ps, 100 ps | not measured flat at W = 16: tile pins 343.0 to 359.3 ps and top registers at a mean of 570.7 ps in the tree stage's estimate; 679.6 to 1,173.8 ps and 494.2 ps at W = 32 | top_cts_14, flow/metrics/insertion.tcl on top_signoff_1 (open) |
+| Clock insertion, skew | 595 ps, 100 ps | not measured flat at W = 16: tile pins 357.8 to 381.5 ps and top registers at a mean of 592.2 ps in the tree stage's estimate; 679.6 to 1,173.8 ps and 494.2 ps at W = 32 | top_route_18 tree stage, flow/metrics/insertion.tcl on top_signoff_1 (open) |
 | Flip-flops behind clock gates | ≥ 92% | 99.55% for the block at W = 32 | flow/metrics/gated_share.py, top_signoff_2 |
 | SLVT share | ≤ 28% | 2.09% for the block at W = 32 | flow/metrics/vt_share.py, top_signoff_2 |
 | Power ratios idle, partial (standard cells) | ≤ 15%, ≤ 65% | block 2.6% and 53.3% at W = 32; not run at W = 16 | flow/metrics/power_ratio.py, top_signoff_2 (open) |
