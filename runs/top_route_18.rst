@@ -120,7 +120,28 @@ registers, the depth of its subtree, so the enable has 833 - 415 - 220 ps
 less setup and uncertainty, about 120 ps, from the port. The fill data
 registers follow.
 
+A timing trial on the database of top_cts_19 (placement parasitics, SS,
+build/scratch, not committed) put BUFx4 delay buffers in front of the
+clock pins of the eleven gates whose enables come from fill_valid and
+out_ready. With two buffers (about 50 ps) the enables' slack went from
+-55.6 to -74.9 ps to -8.1 to -25.4 ps, and the worst endpoint became the
+dO SRAM's write data at -65.4 ps, since those registers are clocked later
+too and the SRAMs are clocked 60 ps early for their 50 ps of hold. With
+four buffers every enable met (+20.1 to +75.4 ps) and the worst slack fell
+to -116.5 ps. Neither was taken into the flow; the enables stay open (design
+review row D16).
+
 4 Routing
 =========
 
-To be completed from the run.
+The committed tree stage of top_route_18 was followed by the routing
+stage. Its global route kept the trunk's rule and ended with no overflow
+after 15 iterations (16 minutes), at -246.7 ps setup on global-routing
+parasitics. repair_design then took 325 s for 123 slew nets (52 minutes
+for 1,199 in top_route_17, before the tree stage repaired slew), and
+repair_timing lifted setup from -169.9 ps, TNS -35,525 ps, to -94.7 ps at
+the fill port's gate enables, removing 634 buffers, among them hold
+buffers of the tree stage. Its hold pass then found 1,472 endpoints, the
+worst a fill data register at -150.7 ps, and mended them at about ten
+endpoints a minute. Detailed routing had not started when this record was
+written.

@@ -9,13 +9,14 @@ top level (abt_top) with 13 SRAM macros, a fill port, a sequencer, the V, t
 and row broadcasts, an output merge and a configuration ring, around 16
 copies of one hardened tile (abt_tile) in a 4 x 4 array.
 
-![Top after its clock tree stage, cells coloured by unit](runs/top_cts_14.png)
+![Top after its clock tree stage, cells coloured by unit](runs/top_route_18_cts.png)
 
-The picture is the top of run top_cts_14 (511.92 x 394.2 um) after its
+The picture is the top of run top_route_18 (511.92 x 394.2 um) after its
 clock tree stage: the 13 SRAMs along the north edge (dO and L/D, then V,
-then t, west to east), the band under them (broadcast in brown, fill port
-in yellow), the 16 tiles in dark grey, the output merge and FIFO in the
-east column (cyan) and the ring in the west strip (orange).
+then t, west to east, with the wide pin channels of the V group), the band
+under them (broadcast in brown, fill port in yellow), the 16 tiles in dark
+grey, the output merge and FIFO in the east column (cyan) and the ring in
+the west strip (orange).
 
 ## Status
 
