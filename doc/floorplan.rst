@@ -288,7 +288,23 @@ from the end of the trunk through a chain of delay buffers, and the tile
 tree through another. The chains are lengthened until the registers' mean
 arrival equals the tile pins' mean arrival plus the tile's own mean
 insertion of 274 ps, so that the top's registers are clocked with the
-tiles' registers.
+tiles' registers. At W = 16 the tile's mean insertion is 216 ps (run
+tile_cts_4).
+
+The tree builder treats the clock gates as macros and builds two trees:
+one to the gates and one to the ungated registers. Its buffers stand at
+most 40 um apart in sink clusters of at most 30 um, so that both trees are
+built of cells rather than long runs and keep the same ratio of FF to SS
+arrival; with the builder's own spacing, registers of the two trees that
+were level at SS stood 146 to 166 ps apart at FF (run top_cts_16). The
+delay buffers in front of the ungated tree's root are then taken out until
+its registers' mean equals the gated registers' mean within half a buffer
+(flow/abt_top/clock_balance.tcl).
+
+The lockup latches between the tiles of a scan chain are clocked from the
+H-tree leaf of the tile that launches into them, as the latch scheme
+assumes. On the register tree they were clocked about 400 ps after that
+tile's pin at FF (run top_cts_15).
 
 Each SRAM clock pin has a buffer of its own beside it, fed from the net in
 front of the nearest leaf of the free-running register tree, and moved up

@@ -170,11 +170,14 @@ of insertion from the pin to any flip-flop (L9), shared as 300 ps for the
 top's tree, 230 ps inside a tile and 65 ps in reserve, and 100 ps of skew
 over every flip-flop of the block (L10).
 
-The insertion has not been measured at W = 16. The last measured figures
-are those of the W = 32 layouts, as the following table gives. They miss
-both limits. The W = 16 tree is planned with double-width wires on M6 and
-M7, fewer and stronger repeaters, and a shorter tree inside the tile (block
-specification, section 12).
+The insertion has not been measured flat at W = 16. The W = 16 tree has
+double-width wires on M6 and M7, LVT repeaters every 120 um, and SLVT
+clock cells inside the tile. Its tree stage estimates, on placement
+parasitics at SS, clock the tile pins 357.8 to 381.5 ps after the block
+pin and the top's registers at a mean of 592.2 ps (run top_route_18), with
+215.9 ps of mean insertion inside the tile (run tile_cts_4): the top's
+share is over its 300 ps. The last flat figures are those of the W = 32
+layouts, as the following table gives. They miss both limits.
 
 =============================================== ====================== ==============================
 Figure (W = 32, SS, func)                       Value                  Run and script
