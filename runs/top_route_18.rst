@@ -145,3 +145,23 @@ buffers of the tree stage. Its hold pass then found 1,472 endpoints, the
 worst a fill data register at -150.7 ps, and mended them at about ten
 endpoints a minute. Detailed routing had not started when this record was
 written.
+
+5 Open, with the next steps
+===========================
+
+- Detailed routing of the top, then its final stage and a sign-off run.
+  The routing stage is now split from detailed routing (Makefile), so a
+  detailed route restarts from the saved 5_1_grt.odb.
+- The routing stage's timing repair removed hold buffers of the tree stage
+  (UnbufferMove), and its hold pass then mended about ten endpoints a
+  minute on global-routing parasitics. Candidates for the next run: setup
+  repair without buffer removal in that stage (-skip_buffer_removal), and
+  hold mended by hold_fix.tcl at the endpoints' pins.
+- The port-driven clock-gate enables (design review row D16). Delaying
+  those gates' clocks moves their registers too, and the dO SRAM's write
+  data then misses (section 3). Those registers being later would also
+  ease the SRAMs' write-data hold, for which the SRAMs are clocked 60 ps
+  early; the SRAMs' address and enable pins (about ten a macro) could take
+  hold buffers instead, and the advance be cut. Not tried.
+- Flat insertion and skew: the H-tree reaches the tile pins at 357.8 to
+  381.5 ps against the top's 300 ps share.
