@@ -52,6 +52,8 @@ top_cts_21   trial: balance after the SRAM climb: removed      taken back
              buffers that fed gated trees too
 top_route_18 the committed tree stage (as top_cts_19, with     see section 4
              slew repair), then routing
+top_route_19 the routing stage alone: setup repair without     not finished (section 4)
+             buffer removal, hold_fix.tcl at the pins
 ============ ================================================= ====================================
 
 2 SRAM row and cut demand
@@ -143,8 +145,19 @@ repair_timing lifted setup from -169.9 ps, TNS -35,525 ps, to -94.7 ps at
 the fill port's gate enables, removing 634 buffers, among them hold
 buffers of the tree stage. Its hold pass then found 1,472 endpoints, the
 worst a fill data register at -150.7 ps, and mended them at about ten
-endpoints a minute. Detailed routing had not started when this record was
-written.
+endpoints a minute: after 710 of them, 100 minutes into the pass, TNS
+had gone from about -30,000 to -10,876 ps, with the worst at -142.5 ps.
+The run was ended there, before detailed routing.
+
+Run top_route_19 then ran the routing stage alone on the same tree stage
+database, in a flow variant (build/flow/results/asap7/abt_top/v3), with
+setup repair that keeps buffers (-skip_buffer_removal) and hold mended by
+hold_fix.tcl at the endpoints' pins on global-routing parasitics
+(flow/abt_top/global_route_congested.tcl). Its global route again ended
+with no overflow (-246.7 ps setup before repair) and repair_design took
+293 s. Setup repair had reached -94.8 ps, TNS -16,494 ps, at the fill
+port's gate enables, when this session's work was landed; the run's end
+is not recorded.
 
 5 Open, with the next steps
 ===========================
@@ -154,9 +167,9 @@ written.
   detailed route restarts from the saved 5_1_grt.odb.
 - The routing stage's timing repair removed hold buffers of the tree stage
   (UnbufferMove), and its hold pass then mended about ten endpoints a
-  minute on global-routing parasitics. Candidates for the next run: setup
-  repair without buffer removal in that stage (-skip_buffer_removal), and
-  hold mended by hold_fix.tcl at the endpoints' pins.
+  minute on global-routing parasitics. The stage now repairs setup without
+  buffer removal and mends hold with hold_fix.tcl at the endpoints' pins
+  (run top_route_19, not finished).
 - The port-driven clock-gate enables (design review row D16). Delaying
   those gates' clocks moves their registers too, and the dO SRAM's write
   data then misses (section 3). Those registers being later would also

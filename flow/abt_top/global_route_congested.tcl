@@ -73,12 +73,24 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   log_cmd global_route -end_incremental {*}$incremental_args \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+  # Setup repair keeps the tree stage's hold buffers: with buffer removal
+  # it took out 634 buffers, and its hold pass then mended about ten of
+  # 1,472 endpoints a minute (run top_route_18). Hold is mended at the
+  # endpoints' pins instead, as in the tree stage.
   log_cmd estimate_parasitics -global_routing
-  repair_timing_helper
+  repair_timing_helper -setup -skip_buffer_removal
   log_cmd global_route -start_incremental
   log_cmd detailed_placement
   log_cmd global_route -end_incremental {*}$incremental_args \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+  log_cmd estimate_parasitics -global_routing
+  source $::env(ABT_ROOT)/flow/abt_top/hold_fix.tcl
+  log_cmd global_route -start_incremental
+  abt_hold_fix $::env(HOLD_SLACK_MARGIN) -global_routing 1
+  log_cmd detailed_placement
+  log_cmd global_route -end_incremental {*}$incremental_args \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
 
   unset_dont_touch $clock_gates
   check_placement -verbose

@@ -3,12 +3,15 @@
 # Delay buffers at the pins of hold endpoints that timing repair leaves
 # ============================================================================
 
-# Each endpoint whose hold slack is under margin (ps) gets a chain of
+# Each endpoint whose hold slack is under margin (ps), on the parasitics
+# that the second argument names, gets a chain of
 # BUFx2 (RVT) at its own pin: as many as the slack needs at the fast
 # corner's delay of one buffer, and no more than its setup slack takes at the
 # slow corner's. Other loads of the net keep their timing. Three rounds
-# settle endpoints whose paths share buffers.
-proc abt_hold_fix {margin} {
+# settle endpoints whose paths share buffers; on global-routing parasitics
+# one round is run, since the new buffers' nets have no route until the
+# incremental route ends.
+proc abt_hold_fix {margin {parasitics -placement} {rounds 3}} {
   set cell [get_lib_cells */BUFx2_ASAP7_75t_R]
   if {[llength $cell] == 0} {
     utl::error FLW 38 "hold_fix: BUFx2_ASAP7_75t_R is not in the libraries"
@@ -18,8 +21,8 @@ proc abt_hold_fix {margin} {
   set slow_delay 25.0
   set inserted 0
   set skipped {}
-  for {set round 1} {$round <= 3} {incr round} {
-    estimate_parasitics -placement
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics $parasitics
     set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 20000 -endpoint_path_count 1]
     if {[llength $paths] == 0} {
       break
