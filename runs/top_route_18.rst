@@ -145,9 +145,9 @@ repair_timing lifted setup from -169.9 ps, TNS -35,525 ps, to -94.7 ps at
 the fill port's gate enables, removing 634 buffers, among them hold
 buffers of the tree stage. Its hold pass then found 1,472 endpoints, the
 worst a fill data register at -150.7 ps, and mended them at about ten
-endpoints a minute: after 710 of them, 100 minutes into the pass, TNS
-had gone from about -30,000 to -10,876 ps, with the worst at -142.5 ps.
-The run was ended there, before detailed routing.
+endpoints a minute: after 1,440 iterations, about 115 minutes into the
+pass, TNS had gone from about -30,000 to -7,822 ps, with the worst at
+-142.5 ps. The run was ended there by hand, before detailed routing.
 
 Run top_route_19 then ran the routing stage alone on the same tree stage
 database, in a flow variant (build/flow/results/asap7/abt_top/v3), with
