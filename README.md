@@ -141,8 +141,8 @@ and shift modes from constraints/. The top's GDS holds the tile's layout
 and an empty cell for each SRAM. The target refuses the views if a level's
 sign-off run was made on another database than its final one, and it ends
 by listing every view and failing if one is missing or empty. No W = 16
-views have been handed off, because neither level has a finished sign-off
-run at W = 16. doc/integration.rst gives the ports, clock, resets, ring
+views have been handed off, because the top has no final database and no
+sign-off run at W = 16 (the tile's is run tile_signoff_4). doc/integration.rst gives the ports, clock, resets, ring
 programming, power and scan behind these views.
 
 Other targets: `make place-tile`, `make final-tile`, `make views-tile-final`,
