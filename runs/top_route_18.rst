@@ -155,8 +155,8 @@ setup repair that keeps buffers (-skip_buffer_removal) and hold mended by
 hold_fix.tcl at the endpoints' pins on global-routing parasitics
 (flow/abt_top/global_route_congested.tcl). Its global route again ended
 with no overflow (-246.7 ps setup before repair) and repair_design took
-293 s. Its setup repair, in its last phase when this session's work was
-landed, had reached -94.6 ps with TNS -715.6 ps over 34 endpoints, the
+293 s. Its setup repair, in its last phase when the run was stopped,
+had reached -94.6 ps with TNS -715.6 ps over 34 endpoints, the
 worst at the fill port's gate enables, against -94.7 ps and TNS
 -6,221 ps in top_route_18 with buffer removal. The run's end, its hold
 figures and its database are not recorded.
