@@ -88,4 +88,4 @@ top_eco_trial_1,timing trial on top_cts_19: two BUFx4 ahead of the eleven port-e
 top_eco_trial_2,timing trial on top_cts_19: four BUFx4 ahead of those gates (enables +20.1 to +75.4 ps; worst elsewhere),-116.5,-5717.1,,,,
 tile_power_1,power check of tile_signoff_4's database in three workloads (full 13.887 mW; partial 49.1%; idle 3.3%),,,,,,
 top_route_18,5_1_grt of the committed tree stage: no overflow; repair_design 325 s (123 nets); setup -94.7 ps after repair; hold pass ended by hand at -142.5 ps (TNS -7822 ps) before detailed routing,-94.7,,-142.5,0,,
-top_route_19,5_1_grt alone on top_route_18's tree stage: setup repair without buffer removal (TNS -715.6 ps over 34 endpoints in its last phase) and hold_fix at the pins; no overflow; not finished,-94.6,-715.6,,0,,
+top_route_19,5_1_grt alone on top_route_18's tree stage: setup repair without buffer removal (TNS -631.6 ps over 28 endpoints; 1746 s); stopped before hold_fix; no overflow,-94.6,-631.6,,0,,

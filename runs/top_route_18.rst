@@ -155,11 +155,12 @@ setup repair that keeps buffers (-skip_buffer_removal) and hold mended by
 hold_fix.tcl at the endpoints' pins on global-routing parasitics
 (flow/abt_top/global_route_congested.tcl). Its global route again ended
 with no overflow (-246.7 ps setup before repair) and repair_design took
-293 s. Its setup repair, in its last phase when the run was stopped,
-had reached -94.6 ps with TNS -715.6 ps over 34 endpoints, the
-worst at the fill port's gate enables, against -94.7 ps and TNS
--6,221 ps in top_route_18 with buffer removal. The run's end, its hold
-figures and its database are not recorded.
+293 s. Its setup repair took 1,746 s, inserted 204 buffers and resized
+1,717 cells, and ended at -94.6 ps with TNS -631.6 ps over 28 endpoints,
+the worst at the fill port's gate enables, against -94.7 ps and TNS
+-6,221 ps in top_route_18 with buffer removal. The run was stopped in the
+incremental route after it, before hold_fix.tcl; its hold figures and its
+database are not recorded.
 
 5 Open, with the next steps
 ===========================
