@@ -201,7 +201,7 @@ cts-top: $(STAMPS)/top_cts.done
 
 $(STAMPS)/top_cts.hash: $(STAMPS)/top_place.hash FORCE
 	@$(STAMP) $@ $(STAMPS)/top_place.hash flow/abt_top/cts_pre.tcl flow/abt_top/cts_post.tcl \
-	  flow/abt_top/clock_htree.tcl
+	  flow/abt_top/clock_htree.tcl flow/abt_top/clock_balance.tcl flow/abt_top/hold_fix.tcl
 
 $(STAMPS)/top_cts.done: $(STAMPS)/top_cts.hash $(STAMPS)/top_place.done
 	$(ORFS_TOP) clean_cts
@@ -215,7 +215,7 @@ route-top: $(STAMPS)/top_route.done
 # route (5_1_grt.odb), which takes about an hour on the top.
 $(STAMPS)/top_grt.hash: $(STAMPS)/top_cts.hash FORCE
 	@$(STAMP) $@ $(STAMPS)/top_cts.hash flow/abt_top/grt_pre.tcl flow/abt_top/global_route_congested.tcl \
-	  flow/abt_top/route.mk
+	  flow/abt_top/route.mk flow/abt_top/hold_fix.tcl flow/abt_top/regions.tcl
 
 # Global routing is the project's own stage, which keeps its result while
 # the top still overflows (flow/abt_top/global_route_congested.tcl).

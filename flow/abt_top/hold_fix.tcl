@@ -27,19 +27,33 @@ proc abt_hold_fix {margin {parasitics -placement} {rounds 3}} {
     if {[llength $paths] == 0} {
       break
     }
-    # The paths are read before any change, which invalidates them
+    # The paths are read before any change, which invalidates them. On
+    # global-routing parasitics each endpoint's setup slack is read here
+    # too, and the buffers go in on placement parasitics: there every
+    # insertion and every later timing query routed the changed nets
+    # again (GlobalRouter::updateDirtyRoutes), and the routing stage's
+    # pass had inserted nothing after 30 minutes (run top_route_20).
     set endpoints {}
     foreach path $paths {
       set pin [get_property $path endpoint]
       if {![get_property $pin is_port]} {
-        lappend endpoints [list $pin [get_property $path slack]]
+        if {$parasitics eq "-placement"} {
+          lappend endpoints [list $pin [get_property $path slack]]
+        } else {
+          lappend endpoints [list $pin [get_property $path slack] [get_property $pin slack_max]]
+        }
       }
+    }
+    if {$parasitics ne "-placement"} {
+      estimate_parasitics -placement
     }
     set round_inserted 0
     foreach endpoint $endpoints {
-      lassign $endpoint pin slack
+      lassign $endpoint pin slack setup
       set name [get_full_name $pin]
-      set setup [get_property $pin slack_max]
+      if {$parasitics eq "-placement"} {
+        set setup [get_property $pin slack_max]
+      }
       set count [expr {int(ceil(($margin - $slack) / $fast_delay))}]
       if {$setup ne "INF" && $setup < ($count + 1) * $slow_delay} {
         set count [expr {int(floor($setup / $slow_delay)) - 1}]
