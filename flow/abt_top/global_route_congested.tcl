@@ -84,6 +84,10 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   log_cmd global_route -end_incremental {*}$incremental_args \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
+  # A checkpoint after the hour of routing and setup repair, from which
+  # the hold step below can be run again by hand
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt_setup.odb
+
   log_cmd estimate_parasitics -global_routing
   source $::env(ABT_ROOT)/flow/abt_top/hold_fix.tcl
   log_cmd global_route -start_incremental

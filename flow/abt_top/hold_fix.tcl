@@ -33,18 +33,23 @@ proc abt_hold_fix {margin {parasitics -placement} {rounds 3}} {
     # insertion and every later timing query routed the changed nets
     # again (GlobalRouter::updateDirtyRoutes), and the routing stage's
     # pass had inserted nothing after 30 minutes (run top_route_20).
+    # A timing query invalidates the paths as well: the setup slacks are
+    # read only once every path has been read (a query in between crashed
+    # the routing stage in getProperty, run top_route_21).
     set endpoints {}
     foreach path $paths {
       set pin [get_property $path endpoint]
       if {![get_property $pin is_port]} {
-        if {$parasitics eq "-placement"} {
-          lappend endpoints [list $pin [get_property $path slack]]
-        } else {
-          lappend endpoints [list $pin [get_property $path slack] [get_property $pin slack_max]]
-        }
+        lappend endpoints [list $pin [get_property $path slack]]
       }
     }
     if {$parasitics ne "-placement"} {
+      set read {}
+      foreach endpoint $endpoints {
+        lassign $endpoint pin slack
+        lappend read [list $pin $slack [get_property $pin slack_max]]
+      }
+      set endpoints $read
       estimate_parasitics -placement
     }
     set round_inserted 0
