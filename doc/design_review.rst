@@ -18,8 +18,9 @@ first review of the plan, rows S1 to S4 from a second review, and rows D1
 onwards from faults found while the specification was written. Rows V1 and
 V2 come from a review of the revision that followed the first full pass
 (W = 16, the top's band and fill pins, the clock budget). Rows D10 to D15
-are the findings of the review of the first full pass, and D16 a finding
-of the W = 16 top's tree stage.
+are the findings of the review of the first full pass, D16 a finding of
+the W = 16 top's tree stage, and D17 and D18 findings of its routing
+stage.
 
 2 Findings
 ==========
@@ -163,12 +164,28 @@ D15  high     With SKIP_INCREMENTAL_REPAIR = 1 nothing     The routing stage rep
                                                            placement parasitics first, which took 1,199
                                                            nets out of the routing stage's 52-minute
                                                            repair (run top_route_17).
-D16  high     fill_valid and out_ready reach clock-gate    Open. Candidates: shallower gated subtrees   Flow setup reports of runs top_cts_19 and
-              enables within the cycle (abt_fill_port,     with the gate clocked later, gates copied by top_route_18. Sign-off slack (open).
-              abt_output_fifo). A gate is clocked about    region beside their registers, or a
-              220 ps before its registers, the depth of    registered enable in the RTL, which would
-              its subtree, so the enable keeps about 120   change the ports' timing and needs a new
-              ps after the 415 or 335 ps budget, against   freeze.
-              about 160 ps of path: -60 to -95 ps at SS
-              (runs top_cts_19, top_route_18).
+D16  high     fill_valid and out_ready reach clock-gate    Open. Tried: delay buffers at the gates'     Flow setup reports of runs top_cts_19,
+              enables within the cycle (abt_fill_port,     clock pins (top_eco_trial_1 and 2: the dO    top_route_18 and top_cts_22. Sign-off slack
+              abt_output_fifo). A gate is clocked about    SRAM write data then missed) and gate copies (open).
+              220 ps before its registers, the depth of    beside their registers (top_cts_22: enables
+              its subtree, so the enable keeps about 120   -56.1 ps, fill data -75.8 ps). Left: a
+              ps after the 415 or 335 ps budget, against   registered enable in the RTL, which would
+              about 160 ps of path: -60 to -95 ps at SS    change the ports' timing and needs a new
+              (runs top_cts_19, top_route_18).             freeze.
+D17  high     The fill port's t, v and dO gated trees (263 Open. Splitting leaves over 60 um            Global-routing probes top_route_22 (scratch)
+              registers each over 130 to 175 um) are weak  (clock_leaf_split.tcl, top_cts_23) cut the   and top_route_23. Sign-off hold (open).
+              on routed parasitics: a leaf of 24 registers route's hold before repair from -94.5 to
+              over 137.4 um clocked its last register 82   -71.7 ps, but the level above then drove ten
+              ps after the leaf at a 261 ps slew, and 540  loads in 93 ps. Next: stronger trees for
+              of 1,091 hold endpoints after the routing    those gates, and a check of the clock nets'
+              stage's setup repair came from fill_data,    routed layers.
+              the worst at -130.7 ps (top_route_22
+              checkpoint routed again). The tree stage
+              estimates clock wires at M5 on placement.
+D18  medium   The routing stage's hold step put 3,586      Open. Mend the clock cause first (D17), then Routing stage of run top_route_22 (flow log
+              buffers at 1,404 endpoints; legalizing them  legalize only the new cells in the hold      and congestion report).
+              through the region spreading moved 42,555    step.
+              cells (43,391 um in all), and the
+              incremental route ended congested at 69
+              gcells with -252.6 ps setup (top_route_22).
 ==== ======== ============================================ ============================================ ============================================

@@ -89,3 +89,9 @@ top_eco_trial_2,timing trial on top_cts_19: four BUFx4 ahead of those gates (ena
 tile_power_1,power check of tile_signoff_4's database in three workloads (full 13.887 mW; partial 49.1%; idle 3.3%),,,,,,
 top_route_18,5_1_grt of the committed tree stage: no overflow; repair_design 325 s (123 nets); setup -94.7 ps after repair; hold pass ended by hand at -142.5 ps (TNS -7822 ps) before detailed routing,-94.7,,-142.5,0,,
 top_route_19,5_1_grt alone on top_route_18's tree stage: setup repair without buffer removal (TNS -631.6 ps over 28 endpoints; 1746 s); stopped before hold_fix; no overflow,-94.6,-631.6,,0,,
+top_cts_22,tree stage trial: port-enabled clock gates copied (10 gates into 89; enables -56.1 ps; copies' registers 663 to 765 ps; not taken),-75.8,-6050.2,0.6,,,
+top_route_20,5_1_grt: no overflow; setup repair without buffer removal; hold_fix.tcl on global-routing parasitics rerouted at every insertion; ended by hand,-94.6,-631.6,,0,,
+top_route_21,5_1_grt: hold_fix.tcl crashed the stage (signal 11 in getProperty) after setup repair,,,,0,,
+top_route_22,5_1_grt: 1404 hold endpoints and 3586 buffers; legalization moved 42555 cells; incremental route congested at 69 gcells (overflow column); detailed routing ended by hand in its first iteration (60743 violations at 50%),-252.6,-28609.5,-50.0,69,,
+top_cts_23,tree stage trial: leaves over 60 um split (3 leaves of the fill port's gated trees into 15 groups; not taken),-93.4,-8685.1,-16.5,,,
+top_route_23,global routing probe of top_cts_23 before repair (763 hold endpoints under 6 ps; 558 negative),-223.4,,-71.7,0,,

@@ -42,7 +42,13 @@ overflow after 15 iterations (runs top_route_17 and top_route_18,
 runs/top_route_18.rst). Its tree stage now clocks the lockup latches from
 their tiles' leaves, builds the register tree with buffers at most 40 um
 apart and balances it to the gated trees, and needs 237 hold buffers
-(9,188 at W = 32). The detailed route of the W = 16 top has not been
+(9,188 at W = 32). The routing stage's setup repair ends at -94.6 ps on
+global-routing parasitics, at the clock-gate enables driven from the
+ports within the cycle (run top_route_20). Its hold step then padded
+1,404 endpoints whose misses come mostly from the fill port's gated
+trees, which are late at some registers on routed parasitics, and left
+the route congested (run top_route_22, runs/top_route_20.rst, design
+review rows D16 to D18). The detailed route of the W = 16 top has not been
 finished, so the top's physical sign-off items stay open in
 signoff/pending. Every figure below names the run or script that measured
 it. W = 32 figures are kept where no W = 16 figure exists yet, and are
@@ -74,8 +80,8 @@ has been measured so far.
 | Tile clock insertion | 230 ps share | 215.9 ps mean at SS after the tree stage | tile_cts_4 |
 | Top band cut demand | fits the tracks | 1,247 nets at the centre cut, 1,529 at the worst (2,200 to 3,300 at W = 32); routed globally with no overflow | flow/diag/cut_demand.tcl, top_place_22 |
 | Top after the clock tree | ≥ 0 setup and hold | -71.8 ps setup (clock-gate enables from fill_valid and out_ready, fill data), -13.2 ps hold on three fill port control registers (flow's figures); 237 hold buffers (9,188 at W = 32) | top_route_18 tree stage (open) |
-| Top global routing | no overflow | none after 15 iterations (177 before the V channels were widened) | top_route_17, top_route_18 |
-| Top detailed routing, DRC, LVS | clean | not finished at W = 16 | (open) |
+| Top global routing | no overflow | none after 15 iterations (177 before the V channels were widened); 69 congested gcells after the hold step's 3,586 buffers | top_route_17, top_route_18, top_route_22 (open) |
+| Top detailed routing, DRC, LVS | clean | not finished at W = 16: first iteration ended by hand at 60,743 violations at 50% on the congested route | top_route_22 (open) |
 | Top setup and hold, routed | ≥ 0 | not run at W = 16; -1,461.4 ps setup and -332.2 ps hold at W = 32 | top_signoff_2 (open) |
 | Clock insertion, skew | 595 ps, 100 ps | not measured flat at W = 16: tile pins 357.8 to 381.5 ps and top registers at a mean of 592.2 ps in the tree stage's estimate; 679.6 to 1,173.8 ps and 494.2 ps at W = 32 | top_route_18 tree stage, flow/metrics/insertion.tcl on top_signoff_1 (open) |
 | Flip-flops behind clock gates | ≥ 92% | 99.55% for the block at W = 32 | flow/metrics/gated_share.py, top_signoff_2 |
