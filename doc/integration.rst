@@ -436,12 +436,20 @@ slacks as sign-off's timing of the top on the tile's views.
 11 Open items
 =============
 
-The block is not signed off. The items open in signoff/pending, all with
-figures from the W = 32 layouts, are listed in the following table.
+The block is not signed off. The items open in signoff/pending are
+listed in the following table. The W = 16 top has no detailed route yet,
+so its first two rows give the W = 16 routing stage and the rest the
+figures of the W = 32 layouts.
 
 =================== ============================================================= ==============
 Item                Figure                                                        Run
 =================== ============================================================= ==============
+Top routing, W = 16 Global routing ends with no overflow; after the routing       top_route_22
+                    stage's hold step (3,586 buffers) the route is congested at
+                    69 gcells, and detailed routing was not finished.
+Top slack, W = 16   −94.6 ps setup at SS after the routing stage's setup repair,  top_route_20
+                    at the clock-gate enables driven from fill_valid and
+                    out_ready; hold misses from the fill port's gated trees.
 Top routing         Global routing overflows by 36,392 at the centre of the band  top_route_11
                     and the SRAM row.
 Top routing         The first detailed-routing pass leaves 105,848 shorts and     top_signoff_1
