@@ -95,3 +95,4 @@ top_route_21,5_1_grt: hold_fix.tcl crashed the stage (signal 11 in getProperty) 
 top_route_22,5_1_grt: 1404 hold endpoints and 3586 buffers; legalization moved 42555 cells; incremental route congested at 69 gcells (overflow column); detailed routing ended by hand in its first iteration (60743 violations at 50%),-252.6,-28609.5,-50.0,69,,
 top_cts_23,tree stage trial: leaves over 60 um split (3 leaves of the fill port's gated trees into 15 groups; not taken),-93.4,-8685.1,-16.5,,,
 top_route_23,global routing probe of top_cts_23 before repair (763 hold endpoints under 6 ps; 558 negative),-223.4,,-71.7,0,,
+top_route_24,global routing probe of the committed tree stage with set_routing_layers -clock M4-M7 given again: same usage and slack as the stage's route before repair,-246.7,,-94.5,0,,

@@ -171,8 +171,15 @@ there by hand, since the route below it was congested and its timing was
   the route congested. Next: rebuild the fill port's three gated trees
   stronger (larger buffers, or more levels for their 130 to 175 um) and
   check on global-routing parasitics which layers the clock nets take,
-  since the tree stage estimates clock wires at M5; then legalize only the
-  new cells in the hold step.
+  since the tree stage estimates clock wires at M5 (see below); then
+  legalize only the new cells in the hold step.
+- A probe of the committed tree stage's database routed with
+  set_routing_layers -clock M4-M7 given again (top_route_24, scratch)
+  gave the same usage and the same -246.7 ps and -94.5 ps before repair
+  as the stage's own route, so the clock layer range was already in
+  force; the global route's guides of the v gate's leaf nets still lie
+  mostly in M2 gcells (42 of 81 for clknet_leaf_1, top_route_23), which
+  is not yet explained.
 - The port-driven clock-gate enables (design review row D16): the copies
   of top_cts_22 gained 15.7 ps at the cost of the data paths.
 - The routing stage's stamp (top_grt.done) is set for top_route_22, so
