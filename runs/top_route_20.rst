@@ -178,7 +178,7 @@ there by hand, since the route below it was congested and its timing was
   gave the same usage and the same -246.7 ps and -94.5 ps before repair
   as the stage's own route, so the clock layer range was already in
   force; the global route's guides of the v gate's leaf nets still lie
-  mostly in M2 gcells (42 of 81 for clknet_leaf_1, top_route_23), which
+  mostly in M2 gcells (42 of 85 guide boxes of clknet_leaf_1, top_route_23), which
   is not yet explained.
 - The port-driven clock-gate enables (design review row D16): the copies
   of top_cts_22 gained 15.7 ps at the cost of the data paths.
