@@ -210,18 +210,29 @@ $(STAMPS)/top_cts.done: $(STAMPS)/top_cts.hash $(STAMPS)/top_place.done
 
 route-top: $(STAMPS)/top_route.done
 
-# Global routing with its repairs and detailed routing are stages of their
-# own, so that a detailed route that stops restarts from the saved global
-# route (5_1_grt.odb), which takes about an hour on the top.
-$(STAMPS)/top_grt.hash: $(STAMPS)/top_cts.hash FORCE
+# Global routing with its repairs, hold repair with the final global
+# route, and detailed routing are stages of their own, so that each
+# restarts from the saved database before it: the first stage
+# (5_1_grt_setup.odb) takes over an hour on the top.
+$(STAMPS)/top_grt_setup.hash: $(STAMPS)/top_cts.hash FORCE
 	@$(STAMP) $@ $(STAMPS)/top_cts.hash flow/abt_top/grt_pre.tcl flow/abt_top/global_route_congested.tcl \
-	  flow/abt_top/route.mk flow/abt_top/hold_fix.tcl flow/abt_top/regions.tcl
+	  flow/abt_top/route.mk flow/abt_top/regions.tcl
 
 # Global routing is the project's own stage, which keeps its result while
 # the top still overflows (flow/abt_top/global_route_congested.tcl).
-$(STAMPS)/top_grt.done: $(STAMPS)/top_grt.hash $(STAMPS)/top_cts.done
+$(STAMPS)/top_grt_setup.done: $(STAMPS)/top_grt_setup.hash $(STAMPS)/top_cts.done
 	$(ORFS_TOP) clean_route
-	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/abt_top/global_route_congested.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/abt_top/global_route_congested.tcl RUN_LOG_NAME_STEM=5_1_grt_setup
+	test -f $(TOP_RESULTS)/5_1_grt_setup.odb
+	touch $@
+
+$(STAMPS)/top_grt.hash: $(STAMPS)/top_grt_setup.hash FORCE
+	@$(STAMP) $@ $(STAMPS)/top_grt_setup.hash flow/abt_top/global_route_hold.tcl flow/abt_top/hold_fix.tcl
+
+$(STAMPS)/top_grt.done: $(STAMPS)/top_grt.hash $(STAMPS)/top_grt_setup.done
+	rm -f $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/route.guide \
+	  $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
+	$(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/abt_top/global_route_hold.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -f $(TOP_RESULTS)/5_1_grt.odb
 	touch $@
 

@@ -5,15 +5,17 @@
 #
 # Run inside the flow's environment:
 #   make -C $FLOW_HOME DESIGN_CONFIG=flow/abt_top/config.mk ... run \
-#     RUN_SCRIPT=flow/abt_top/global_route_congested.tcl RUN_LOG_NAME_STEM=5_1_grt
+#     RUN_SCRIPT=flow/abt_top/global_route_congested.tcl RUN_LOG_NAME_STEM=5_1_grt_setup
 #
 # The stock stage routes with GLOBAL_ROUTE_ARGS, which may allow congestion,
 # but its last incremental route after power recovery does not, and it
 # stopped with GRT-0116 after 35 minutes without writing the database (run
 # top_route_5). This stage routes once, with the same hook and arguments,
-# times the result with global-routing parasitics, repairs unless
-# SKIP_INCREMENTAL_REPAIR is set, and writes the stage's database, SDC and
-# guides for detailed routing.
+# times the result with global-routing parasitics, repairs slew, capacitance
+# and setup unless SKIP_INCREMENTAL_REPAIR is set, and writes its database
+# (5_1_grt_setup.odb). Hold repair and the final route are a stage of their
+# own (global_route_hold.tcl), so that they can be run again from this
+# hour's result.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
@@ -84,27 +86,14 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   log_cmd global_route -end_incremental {*}$incremental_args \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
-  # A checkpoint after the hour of routing and setup repair, from which
-  # the hold step below can be run again by hand
-  orfs_write_db $::env(RESULTS_DIR)/5_1_grt_setup.odb
-
-  log_cmd estimate_parasitics -global_routing
-  source $::env(ABT_ROOT)/flow/abt_top/hold_fix.tcl
-  log_cmd global_route -start_incremental
-  abt_hold_fix $::env(HOLD_SLACK_MARGIN) -global_routing 1
-  log_cmd detailed_placement
-  log_cmd global_route -end_incremental {*}$incremental_args \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
-
+  # The stage ends after setup repair. Its database is the checkpoint
+  # from which the hold stage (global_route_hold.tcl) routes again.
   unset_dont_touch $clock_gates
   check_placement -verbose
-  global_connect
   log_cmd estimate_parasitics -global_routing
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
 }
 
-write_guides $::env(RESULTS_DIR)/route.guide
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_setup.odb

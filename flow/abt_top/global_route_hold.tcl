@@ -1,0 +1,123 @@
+# ============================================================================
+# global_route_hold.tcl
+# Hold repair of the top on global-routing parasitics, and the final route
+# ============================================================================
+#
+# Run inside the flow's environment, after global_route_congested.tcl:
+#   make -C $FLOW_HOME DESIGN_CONFIG=flow/abt_top/config.mk ... run \
+#     RUN_SCRIPT=flow/abt_top/global_route_hold.tcl RUN_LOG_NAME_STEM=5_1_grt
+#
+# The setup stage's database carries no route, so the top is routed again
+# with the same hook and arguments. Hold endpoints under the margin get
+# delay buffers at their pins (hold_fix.tcl), sized on global-routing
+# parasitics. Only the new buffers are legalized: every other cell is
+# locked meanwhile. Legalizing all cells after the hold step moved 42,555
+# of them, and the incremental route then stayed congested at 69 gcells
+# (run top_route_22). The whole top is then routed again from the start,
+# not incrementally, so that the route can settle the new nets as the
+# first route did. The stage writes the database, SDC and guides for
+# detailed routing.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt_setup.odb 4_cts.sdc
+source_step_tcl PRE GLOBAL_ROUTE
+
+# The global router reads a block master's obstructions more widely than
+# they lie (global_route_congested.tcl): for the route only, every block
+# master is read as a core cell, and restored before the database is
+# written.
+proc abt_global_route {report} {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isBlock]} {
+        lappend masters $master [$master getType]
+        $master setType CORE
+      }
+    }
+  }
+  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/$report {*}$::env(GLOBAL_ROUTE_ARGS)
+  foreach {master type} $masters {
+    $master setType $type
+  }
+}
+
+proc abt_report_slack {} {
+  log_cmd estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
+log_cmd pin_access
+abt_global_route congestion_hold_before.rpt
+set_propagated_clock [all_clocks]
+abt_report_slack
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_dont_touch $clock_gates
+
+# ----------------------------------------------------------------------------
+# Hold buffers, legalized alone
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+# The cells that stand before the hold step are known by name, so that
+# all of them, and only they, are locked once the buffers are in.
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set before [$inst getName] 1
+  }
+}
+source $::env(ABT_ROOT)/flow/abt_top/hold_fix.tcl
+set inserted [abt_hold_fix $::env(HOLD_SLACK_MARGIN) -global_routing 1]
+
+set locked {}
+set new 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [list $inst {*}[$inst getLocation]]
+    }
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    incr new
+  }
+}
+puts "global_route_hold: $inserted buffers inserted, $new new cells to legalize, [llength $locked] cells locked"
+log_cmd detailed_placement
+
+# The region legalization may set a cell in a channel PLACED for its last
+# pass, so the cells that moved after all are counted.
+set moved 0
+set distance 0
+foreach entry $locked {
+  lassign $entry inst x y
+  $inst setPlacementStatus PLACED
+  lassign [$inst getLocation] new_x new_y
+  if {$new_x != $x || $new_y != $y} {
+    incr moved
+    incr distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+  }
+}
+puts [format "global_route_hold: %d locked cells moved, %.1f um in all" $moved [expr {$distance / 1000.0}]]
+
+unset_dont_touch $clock_gates
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Final route
+# ----------------------------------------------------------------------------
+
+log_cmd pin_access
+abt_global_route congestion.rpt
+abt_report_slack
+
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
