@@ -6,6 +6,16 @@
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Gated trees' leaves
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves the fill port's t, v and dO trees with one leaf
+# of 24 registers over 118 to 158 um each. Their leaves are clustered
+# again, at most 16 registers a leaf (clock_leaf_recluster.tcl).
+source $::env(ABT_ROOT)/flow/abt_top/clock_leaf_recluster.tcl
+abt_recluster_leaves 60.0 16
+
+# ----------------------------------------------------------------------------
 # SRAM clocks
 # ----------------------------------------------------------------------------
 
