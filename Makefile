@@ -248,7 +248,8 @@ $(STAMPS)/top_route.done: $(STAMPS)/top_route.hash $(STAMPS)/top_grt.done
 final-top: $(STAMPS)/top_final.done
 
 $(STAMPS)/top_final.hash: $(STAMPS)/top_route.hash $(STAMPS)/tile_final.hash FORCE
-	@$(STAMP) $@ $(STAMPS)/top_route.hash $(STAMPS)/tile_final.hash flow/abt_top/final_pre.tcl
+	@$(STAMP) $@ $(STAMPS)/top_route.hash $(STAMPS)/tile_final.hash flow/abt_top/final_pre.tcl \
+	  flow/abt_top/final_rc.tcl flow/abt_top/final_eco_find.tcl
 
 $(STAMPS)/top_final.done: $(STAMPS)/top_final.hash $(STAMPS)/top_route.done $(STAMPS)/tile_final.done
 	$(ORFS_TOP) clean_finish
