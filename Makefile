@@ -228,7 +228,8 @@ $(STAMPS)/top_grt_setup.done: $(STAMPS)/top_grt_setup.hash $(STAMPS)/top_cts.don
 	touch $@
 
 $(STAMPS)/top_grt.hash: $(STAMPS)/top_grt_setup.hash FORCE
-	@$(STAMP) $@ $(STAMPS)/top_grt_setup.hash flow/abt_top/global_route_hold.tcl flow/abt_top/hold_fix.tcl
+	@$(STAMP) $@ $(STAMPS)/top_grt_setup.hash flow/abt_top/global_route_hold.tcl flow/abt_top/hold_fix.tcl \
+	  flow/abt_top/hold_trim.tcl
 
 $(STAMPS)/top_grt.done: $(STAMPS)/top_grt.hash $(STAMPS)/top_grt_setup.done
 	rm -f $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/route.guide \

@@ -172,20 +172,20 @@ D16  high     fill_valid and out_ready reach clock-gate    Open. Tried: delay bu
               ps after the 415 or 335 ps budget, against   registered enable in the RTL, which would
               about 160 ps of path: -60 to -95 ps at SS    change the ports' timing and needs a new
               (runs top_cts_19, top_route_18).             freeze.
-D17  high     The fill port's t, v and dO gated trees (263 Open. Splitting leaves over 60 um            Global-routing probes top_route_22 (scratch)
-              registers each over 130 to 175 um) are weak  (clock_leaf_split.tcl, top_cts_23) cut the   and top_route_23. Sign-off hold (open).
-              on routed parasitics: a leaf of 24 registers route's hold before repair from -94.5 to
+D17  high     The fill port's t, v and dO gated trees (263 Partly mended. Splitting leaves over 60 um   Global-routing probes top_route_22 (scratch),
+              registers each over 130 to 175 um) are weak  (clock_leaf_split.tcl, top_cts_23) cut the   top_route_23 and top_route_26. Sign-off hold
+              on routed parasitics: a leaf of 24 registers route's hold before repair from -94.5 to     (open).
               over 137.4 um clocked its last register 82   -71.7 ps, but the level above then drove ten
-              ps after the leaf at a 261 ps slew, and 540  loads in 93 ps. Next: stronger trees for
-              of 1,091 hold endpoints after the routing    those gates, and a check of the clock nets'
-              stage's setup repair came from fill_data,    routed layers.
+              ps after the leaf at a 261 ps slew, and 540  loads in 93 ps. The tree stage now clusters
+              of 1,091 hold endpoints after the routing    those trees' leaves again, 17 leaves of 4 to
+              stage's setup repair came from fill_data,    20 um each (clock_leaf_recluster.tcl,
               the worst at -130.7 ps (top_route_22
-              checkpoint routed again). The tree stage
-              estimates clock wires at M5 on placement.
-D18  medium   The routing stage's hold step put 3,586      Open. Mend the clock cause first (D17), then Routing stage of run top_route_22 (flow log
-              buffers at 1,404 endpoints; legalizing them  legalize only the new cells in the hold      and congestion report).
-              through the region spreading moved 42,555    step.
-              cells (43,391 um in all), and the
-              incremental route ended congested at 69
-              gcells with -252.6 ps setup (top_route_22).
+              checkpoint routed again). The tree stage     top_cts_24): hold before repair -38.8 ps
+              estimates clock wires at M5 on placement.    (top_route_26).
+D18  medium   The routing stage's hold step put 3,586      The hold step is a stage of its own          Routing stage of run top_route_22 (flow log
+              buffers at 1,404 endpoints; legalizing them  (global_route_hold.tcl): every standing cell and congestion report); hold stage of run
+              through the region spreading moved 42,555    is locked while the new buffers are          top_route_25 (flow log 5_1_grt.log).
+              cells (43,391 um in all), and the            legalized, and the top is routed again from
+              incremental route ended congested at 69      the start. top_route_25: 2,629 buffers, no
+              gcells with -252.6 ps setup (top_route_22).  standing cell moved, overflow 13.
 ==== ======== ============================================ ============================================ ============================================

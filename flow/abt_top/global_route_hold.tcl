@@ -7,8 +7,9 @@
 #   make -C $FLOW_HOME DESIGN_CONFIG=flow/abt_top/config.mk ... run \
 #     RUN_SCRIPT=flow/abt_top/global_route_hold.tcl RUN_LOG_NAME_STEM=5_1_grt
 #
-# The setup stage's database carries no route, so the top is routed again
-# with the same hook and arguments. Hold endpoints under the margin get
+# The setup stage's database is routed again with the same hook and
+# arguments. Hold buffers on setup paths that hold does not need are taken
+# out (hold_trim.tcl), and hold endpoints under the margin then get
 # delay buffers at their pins (hold_fix.tcl), sized on global-routing
 # parasitics. Only the new buffers are legalized: every other cell is
 # locked meanwhile. Legalizing all cells after the hold step moved 42,555
@@ -59,6 +60,19 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_dont_touch $clock_gates
+
+# ----------------------------------------------------------------------------
+# Hold buffers that setup paths carry without need
+# ----------------------------------------------------------------------------
+
+# The tree stage's hold buffers were sized on placement parasitics; on the
+# route some of them hold paths far over the margin while setup misses
+# (hold_trim.tcl). They are taken out first, with the route incremental.
+source $::env(ABT_ROOT)/flow/abt_top/hold_trim.tcl
+log_cmd global_route -start_incremental
+abt_hold_trim $::env(HOLD_SLACK_MARGIN)
+log_cmd global_route -end_incremental -allow_congestion
+abt_report_slack
 
 # ----------------------------------------------------------------------------
 # Hold buffers, legalized alone
