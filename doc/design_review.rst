@@ -165,13 +165,17 @@ D15  high     With SKIP_INCREMENTAL_REPAIR = 1 nothing     The routing stage rep
                                                            nets out of the routing stage's 52-minute
                                                            repair (run top_route_17).
 D16  high     fill_valid and out_ready reach clock-gate    Open. Tried: delay buffers at the gates'     Flow setup reports of runs top_cts_19,
-              enables within the cycle (abt_fill_port,     clock pins (top_eco_trial_1 and 2: the dO    top_route_18 and top_cts_22. Sign-off slack
-              abt_output_fifo). A gate is clocked about    SRAM write data then missed) and gate copies (open).
-              220 ps before its registers, the depth of    beside their registers (top_cts_22: enables
-              its subtree, so the enable keeps about 120   -56.1 ps, fill data -75.8 ps). Left: a
-              ps after the 415 or 335 ps budget, against   registered enable in the RTL, which would
-              about 160 ps of path: -60 to -95 ps at SS    change the ports' timing and needs a new
-              (runs top_cts_19, top_route_18).             freeze.
+              enables within the cycle (abt_fill_port,     clock pins (top_eco_trial_1 and 2: the dO    top_route_18, top_cts_22 and top_cts_25;
+              abt_output_fifo). A gate is clocked about    SRAM write data then missed) and gate copies global-routing probe top_route_28. Sign-off
+              220 ps before its registers, the depth of    beside their registers (top_cts_22: enables  slack (open).
+              its subtree, so the enable keeps about 120   -56.1 ps, fill data -75.8 ps). Third: the
+              ps after the 415 or 335 ps budget, against   gates moved down to their trees' leaves
+              about 160 ps of path: -60 to -95 ps at SS    after the tree (clock_gate_leaves.tcl,
+              (runs top_cts_19, top_route_18).             top_cts_25): tree stage -34.0 ps, not at an
+                                                           enable; before the routing stage's repair
+                                                           the enables' long net missed by 205.1 ps
+                                                           (top_route_28). Left: a registered enable
+                                                           in the RTL, which needs a new freeze.
 D17  high     The fill port's t, v and dO gated trees (263 Partly mended. Splitting leaves over 60 um   Global-routing probes top_route_22 (scratch),
               registers each over 130 to 175 um) are weak  (clock_leaf_split.tcl, top_cts_23) cut the   top_route_23 and top_route_26. Sign-off hold
               on routed parasitics: a leaf of 24 registers route's hold before repair from -94.5 to     (open).

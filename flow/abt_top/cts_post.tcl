@@ -16,6 +16,16 @@ source $::env(ABT_ROOT)/flow/abt_top/clock_leaf_recluster.tcl
 abt_recluster_leaves 60.0 16
 
 # ----------------------------------------------------------------------------
+# Port-enabled clock gates
+# ----------------------------------------------------------------------------
+
+# A gate whose enable follows an input port within the cycle is moved down
+# to its tree's leaves, where it is clocked one level above its registers
+# (clock_gate_leaves.tcl, design review row D16).
+source $::env(ABT_ROOT)/flow/abt_top/clock_gate_leaves.tcl
+abt_gate_at_leaves core_clk
+
+# ----------------------------------------------------------------------------
 # SRAM clocks
 # ----------------------------------------------------------------------------
 
@@ -169,7 +179,7 @@ report_worst_slack -min -digits 1
 # Repair
 # ----------------------------------------------------------------------------
 
-set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set clock_gates [abt_held_clock_gates]
 set_dont_touch $clock_gates
 # The SRAM inputs need 50 ps of hold at every corner, about five buffers
 # each on the 2,100 inputs, which is over the repair's default share.

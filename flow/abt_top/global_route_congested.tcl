@@ -66,7 +66,8 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
   }
-  set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  source $::env(ABT_ROOT)/flow/abt_top/clock_gate_leaves.tcl
+  set clock_gates [abt_held_clock_gates]
   set_dont_touch $clock_gates
 
   repair_design_helper
