@@ -444,12 +444,13 @@ figures of the W = 32 layouts.
 =================== ============================================================= ==============
 Item                Figure                                                        Run
 =================== ============================================================= ==============
-Top routing, W = 16 Global routing ends with no overflow; after the routing       top_route_22
-                    stage's hold step (3,586 buffers) the route is congested at
-                    69 gcells, and detailed routing was not finished.
-Top slack, W = 16   −94.6 ps setup at SS after the routing stage's setup repair,  top_route_20
-                    at the clock-gate enables driven from fill_valid and
-                    out_ready; hold misses from the fill port's gated trees.
+Top routing, W = 16 After the hold stage the global route ends at overflow 13;    top_route_25
+                    detailed routing left 81,072 violations after two
+                    iterations and was ended by hand.
+Top slack, W = 16   −121.6 ps setup at SS and −43.4 ps hold at FF on              top_route_25
+                    global-routing parasitics after the hold stage; the
+                    clock-gate enables driven from fill_valid and out_ready
+                    are moved to the leaves since top_cts_25, not yet routed.
 Top routing         Global routing overflows by 36,392 at the centre of the band  top_route_11
                     and the SRAM row.
 Top routing         The first detailed-routing pass leaves 105,848 shorts and     top_signoff_1

@@ -96,3 +96,10 @@ top_route_22,5_1_grt: 1404 hold endpoints and 3586 buffers; legalization moved 4
 top_cts_23,tree stage trial: leaves over 60 um split (3 leaves of the fill port's gated trees into 15 groups; not taken),-93.4,-8685.1,-16.5,,,
 top_route_23,global routing probe of top_cts_23 before repair (763 hold endpoints under 6 ps; 558 negative),-223.4,,-71.7,0,,
 top_route_24,global routing probe of the committed tree stage with set_routing_layers -clock M4-M7 given again: same usage and slack as the stage's route before repair,-246.7,,-94.5,0,,
+top_route_25,5_1_grt hold stage (global_route_hold.tcl) from top_route_22's setup checkpoint: 1091 hold endpoints and 2629 buffers; no standing cell moved; routed again from the start,-121.6,-14645.9,-43.4,13,,
+top_route_25,5_2_route: detailed routing of that route ended by hand after two iterations (103268 then 81072 violations),,,,,81072,
+top_cts_24,tree stage with the fill port's gated leaves clustered again (clock_leaf_recluster.tcl; 229 hold buffers),-71.9,-3656.4,-13.2,,,
+top_route_26,global routing probe of top_cts_24 before repair (662 hold endpoints under 6 ps; 407 negative),-238.7,,-38.8,0,,
+top_route_27,5_1_grt setup and hold stages of top_cts_24 (setup stage -161.7 ps; 82 hold buffers taken out and 1776 put in),-240.1,-9179.2,-43.4,18,,
+top_cts_25,tree stage with the port-enabled clock gates moved to their leaves (clock_gate_leaves.tcl; 245 hold buffers),-34.0,-2257.2,-19.2,,,
+top_route_28,global routing probe of top_cts_25 before repair (626 hold endpoints under 6 ps; 374 negative; worst setup at the t gate's leaf enables),-205.1,,-46.4,18,,

@@ -35,21 +35,24 @@ section 3.4).
 
 The tile is signed off at W = 16: rebuilt from the checkout with its hold
 ECO (run tile_eco_2), its whole `signoff run` ends SIGNOFF PASS (run
-tile_signoff_4, runs/tile_signoff_4.rst). The top is not signed off. With
-the V macros' pin channels widened inside the frozen outline, the top's
-own global routing stage, with the clock trunk's rule kept, ends with no
-overflow after 15 iterations (runs top_route_17 and top_route_18,
-runs/top_route_18.rst). Its tree stage now clocks the lockup latches from
-their tiles' leaves, builds the register tree with buffers at most 40 um
-apart and balances it to the gated trees, and needs 237 hold buffers
-(9,188 at W = 32). The routing stage's setup repair ends at -94.6 ps on
-global-routing parasitics, at the clock-gate enables driven from the
-ports within the cycle (run top_route_20). Its hold step then padded
-1,404 endpoints whose misses come mostly from the fill port's gated
-trees, which are late at some registers on routed parasitics, and left
-the route congested (run top_route_22, runs/top_route_20.rst, design
-review rows D16 to D18). The detailed route of the W = 16 top has not been
-finished, so the top's physical sign-off items stay open in
+tile_signoff_4, runs/tile_signoff_4.rst). The top is not signed off. Its
+tree stage clocks the lockup latches from their tiles' leaves, builds the
+register tree with buffers at most 40 um apart, clusters the leaves of the
+fill port's gated trees again by place, and moves the ten clock gates
+whose enables follow an input port within the cycle down to their trees'
+leaves; it then reports -34.0 ps setup at a fill data register and
+-19.2 ps hold, with 245 hold buffers (run top_cts_25; 9,188 at W = 32).
+The routing stage is a setup stage and a hold stage: the hold stage takes
+out hold buffers that setup paths carry without need, pads the rest at
+their pins, legalizes only the new buffers and routes the top again. On
+the tree stage before the last two changes it ended with overflow 13 to
+18 and -121.6 to -240.1 ps setup on global-routing parasitics (runs
+top_route_25 and top_route_27). Detailed routing of top_route_25 fell
+only from 103,268 to 81,072 violations in its second iteration and was
+ended by hand; the global route keeps back less of each layer than the
+platform does, which is the next cause to measure (runs/top_route_25.rst,
+design review rows D16 to D18). No detailed route of the W = 16 top has
+been finished, so the top's physical sign-off items stay open in
 signoff/pending. Every figure below names the run or script that measured
 it. W = 32 figures are kept where no W = 16 figure exists yet, and are
 marked so.
@@ -79,9 +82,9 @@ has been measured so far.
 | Mutants in the tile, all modules and control | 85%, 70% | 28 of 30, 15 of 20 | tile_signoff_4 |
 | Tile clock insertion | 230 ps share | 215.9 ps mean at SS after the tree stage | tile_cts_4 |
 | Top band cut demand | fits the tracks | 1,247 nets at the centre cut, 1,529 at the worst (2,200 to 3,300 at W = 32); routed globally with no overflow | flow/diag/cut_demand.tcl, top_place_22 |
-| Top after the clock tree | ≥ 0 setup and hold | -71.8 ps setup (clock-gate enables from fill_valid and out_ready, fill data), -13.2 ps hold on three fill port control registers (flow's figures); 237 hold buffers (9,188 at W = 32) | top_route_18 tree stage (open) |
-| Top global routing | no overflow | none after 15 iterations (177 before the V channels were widened); 69 congested gcells after the hold step's 3,586 buffers | top_route_17, top_route_18, top_route_22 (open) |
-| Top detailed routing, DRC, LVS | clean | not finished at W = 16: first iteration ended by hand at 60,743 violations at 50% on the congested route | top_route_22 (open) |
+| Top after the clock tree | ≥ 0 setup and hold | -34.0 ps setup at a fill data register, -19.2 ps hold (flow's figures, placement parasitics); 245 hold buffers (9,188 at W = 32); -71.8 ps at the clock-gate enables before they were moved to the leaves | top_cts_25, top_route_18 tree stage (open) |
+| Top global routing | no overflow | none after 15 iterations before repair (177 before the V channels were widened); after the hold stage, routed again from the start, overflow 13 and 18 | top_route_17, top_route_18, top_route_25, top_route_27 (open) |
+| Top detailed routing, DRC, LVS | clean | not finished at W = 16: 103,268 violations after the first iteration and 81,072 after the second, then ended by hand | top_route_25 (open) |
 | Top setup and hold, routed | ≥ 0 | not run at W = 16; -1,461.4 ps setup and -332.2 ps hold at W = 32 | top_signoff_2 (open) |
 | Clock insertion, skew | 595 ps, 100 ps | not measured flat at W = 16: tile pins 357.8 to 381.5 ps and top registers at a mean of 592.2 ps in the tree stage's estimate; 679.6 to 1,173.8 ps and 494.2 ps at W = 32 | top_route_18 tree stage, flow/metrics/insertion.tcl on top_signoff_1 (open) |
 | Flip-flops behind clock gates | ≥ 92% | 99.55% for the block at W = 32 | flow/metrics/gated_share.py, top_signoff_2 |
