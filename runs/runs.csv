@@ -83,7 +83,7 @@ top_cts_18,4_cts trial: ungated register tree balanced to the gated registers be
 top_cts_19,4_cts trial: as top_cts_18 with buffers at most 40 um apart and 30 um sink clusters (hold_fix 227 buffers),-71.8,-2925.2,-12.1,,,
 top_cts_20,4_cts trial: SRAM clock buffers beside their tree driver (SRAMs climbed the whole tree; taken back),-75.7,-7312.7,4.8,,,
 top_cts_21,4_cts trial: balance after the SRAM climb (removed buffers that fed gated trees; taken back),,,,,,
-top_route_17,5_1_grt of top_cts_17: stage's own global route with the trunk rule ends with no overflow after 15 iterations; repair_design 52 minutes (2,366 buffers on 1,199 slew nets); legalization stopped (DPL-0036),-295.6,-51531.8,-92.3,0,,
+top_route_17,5_1_grt of top_cts_17: stage's own global route with the trunk rule ends with no overflow after 15 iterations; repair_design 52 minutes (2366 buffers on 1199 slew nets); legalization stopped (DPL-0036),-295.6,-51531.8,-92.3,0,,
 top_eco_trial_1,timing trial on top_cts_19: two BUFx4 ahead of the eleven port-enabled clock gates (enables -8.1 to -25.4 ps; dO SRAM write data -65.4 ps),-65.4,-1955.6,,,,
 top_eco_trial_2,timing trial on top_cts_19: four BUFx4 ahead of those gates (enables +20.1 to +75.4 ps; worst elsewhere),-116.5,-5717.1,,,,
 tile_power_1,power check of tile_signoff_4's database in three workloads (full 13.887 mW; partial 49.1%; idle 3.3%),,,,,,
