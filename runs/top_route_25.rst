@@ -140,8 +140,14 @@ flow variant (d17) with four threads.
   at -99.3 ps. hold_fix.tcl put 1,776 buffers at 947 endpoints and left
   two (2,629 in top_route_25); no locked cell moved. Final route: overflow
   18 (M2 3, M3 2, M4 5, M5 2, M6 6), 22 min 29 s; -240.1 ps setup, TNS
-  -9,179.2 ps, -43.4 ps hold. The worst setup paths of the final route
-  were not read in this run.
+  -9,179.2 ps, -43.4 ps hold. A scratch timing session of the final
+  route put the worst three endpoints on fill_data[254] (-240.1 ps at
+  u_fill_port/do_write_data[254]): its last repeater (BUFx16f, SLVT)
+  drives three registers over 64.4 fF, and the farthest sees an 830.9 ps
+  slew and 276.0 ps of wire. Repair had buffered that net on the setup
+  stage's route; the hold stage's route from the start laid it out
+  otherwise, and nothing repairs after that route. The next worst are the
+  dO SRAM's write data (-112.8 ps) and the v gate's enable (-101.3 ps).
 
 5 Clock gates at the leaves (top_cts_25, top_route_28)
 ======================================================

@@ -16,8 +16,9 @@
 # of them, and the incremental route then stayed congested at 69 gcells
 # (run top_route_22). The whole top is then routed again from the start,
 # not incrementally, so that the route can settle the new nets as the
-# first route did. The stage writes the database, SDC and guides for
-# detailed routing.
+# first route did, and slew and capacitance are repaired once more on
+# that route. The stage writes the database, SDC and guides for detailed
+# routing.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt_setup.odb 4_cts.sdc
@@ -79,49 +80,55 @@ abt_report_slack
 # Hold buffers, legalized alone
 # ----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
-# The cells that stand before the hold step are known by name, so that
-# all of them, and only they, are locked once the buffers are in.
-set before [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set before [$inst getName] 1
+# The cells that stand before a change are known by name, so that all of
+# them, and only they, are locked while the new cells are legalized.
+proc abt_placed_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set names [$inst getName] 1
+    }
   }
+  return $names
 }
+
+proc abt_legalize_new {before label} {
+  set locked {}
+  set new 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked [list $inst {*}[$inst getLocation]]
+      }
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      incr new
+    }
+  }
+  puts "global_route_hold: $label, $new new cells to legalize, [llength $locked] cells locked"
+  log_cmd detailed_placement
+
+  # The region legalization may set a cell in a channel PLACED for its
+  # last pass, so the cells that moved after all are counted.
+  set moved 0
+  set distance 0
+  foreach entry $locked {
+    lassign $entry inst x y
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] new_x new_y
+    if {$new_x != $x || $new_y != $y} {
+      incr moved
+      incr distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    }
+  }
+  puts [format "global_route_hold: %d locked cells moved, %.1f um in all" $moved [expr {$distance / 1000.0}]]
+}
+
+set before [abt_placed_names]
 source $::env(ABT_ROOT)/flow/abt_top/hold_fix.tcl
 set inserted [abt_hold_fix $::env(HOLD_SLACK_MARGIN) -global_routing 1]
+abt_legalize_new $before "$inserted hold buffers inserted"
 
-set locked {}
-set new 0
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked [list $inst {*}[$inst getLocation]]
-    }
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    incr new
-  }
-}
-puts "global_route_hold: $inserted buffers inserted, $new new cells to legalize, [llength $locked] cells locked"
-log_cmd detailed_placement
-
-# The region legalization may set a cell in a channel PLACED for its last
-# pass, so the cells that moved after all are counted.
-set moved 0
-set distance 0
-foreach entry $locked {
-  lassign $entry inst x y
-  $inst setPlacementStatus PLACED
-  lassign [$inst getLocation] new_x new_y
-  if {$new_x != $x || $new_y != $y} {
-    incr moved
-    incr distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
-  }
-}
-puts [format "global_route_hold: %d locked cells moved, %.1f um in all" $moved [expr {$distance / 1000.0}]]
-
-unset_dont_touch $clock_gates
 check_placement -verbose
 global_connect
 
@@ -131,6 +138,24 @@ global_connect
 
 log_cmd pin_access
 abt_global_route congestion.rpt
+abt_report_slack
+
+# The route from the start lays some nets out anew, and nothing repaired
+# them after it: fill_data[254]'s last repeater came to drive 64.4 fF at an
+# 830.9 ps slew, -240.1 ps (run top_route_27). Slew and capacitance are
+# repaired once more on this route, incrementally, with only the new
+# buffers legalized.
+# The order is the setup stage's: repair, then the incremental route
+# around legalization.
+set before [abt_placed_names]
+repair_design_helper
+log_cmd global_route -start_incremental
+abt_legalize_new $before "repair after the final route"
+log_cmd global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_final.rpt
+unset_dont_touch $clock_gates
+check_placement -verbose
+global_connect
 abt_report_slack
 
 write_guides $::env(RESULTS_DIR)/route.guide
