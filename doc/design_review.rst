@@ -19,7 +19,7 @@ onwards from faults found while the specification was written. Rows V1 and
 V2 come from a review of the revision that followed the first full pass
 (W = 16, the top's band and fill pins, the clock budget). Rows D10 to D15
 are the findings of the review of the first full pass, D16 a finding of
-the W = 16 top's tree stage, and D17 and D18 findings of its routing
+the W = 16 top's tree stage, and D17 to D19 findings of its routing
 stage.
 
 2 Findings
@@ -192,4 +192,15 @@ D18  medium   The routing stage's hold step put 3,586      The hold step is a st
               cells (43,391 um in all), and the            legalized, and the top is routed again from
               incremental route ended congested at 69      the start. top_route_25: 2,629 buffers, no
               gcells with -252.6 ps setup (top_route_22).  standing cell moved, overflow 13.
+D19  high     The band's height (24.3 um) is sized for the Open. Next: size the band from a probe of    Detailed routing of run top_route_25;
+              618 bus nets across its centre cut on M2 and the global route at the capacity detailed    global-routing probes of top_route_27's
+              M4 at 70% use (flow/floorplan.py), without   routing can use, and derive the outline      database (runs/top_route_25.rst section 6).
+              its local nets or the tracks that pin access again from it.
+              takes. The global route passes only with
+              0.05 to 0.15 of each layer kept back, and
+              detailed routing then found 103,268
+              violations after one iteration and 81,072
+              after two (top_route_25). With the
+              platform's 0.25, 2,130 gcells of the band
+              overflow after ten iterations.
 ==== ======== ============================================ ============================================ ============================================

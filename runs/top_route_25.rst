@@ -217,6 +217,28 @@ not much higher than the tile's. The global route of the top keeps back
 less of each layer than the platform does (grt_pre.tcl: 0.15 on M2, 0.10
 on M3, 0.05 on M4 to M7, against 0.25), which let it end without
 overflow, and detailed routing then finds less room than the global route
-counted. Global-routing probes of top_route_27's database with the
-platform's 0.25 on every layer, and with 0.25, 0.20 and 0.15, were
-started to measure the overflow that the band then shows.
+counted.
+
+Two global-routing probes of top_route_27's final database (scratch
+sessions, the stage's arguments, four threads each) measured the overflow
+with more of each layer kept back. The figures are the congestion reports
+after ten iterations (GLOBAL_ROUTE_ARGS writes one every five):
+
+============================= ================= ============== ===================================
+Adjustments                   Congested gcells  Overflow sum   Where (y of the gcells)
+============================= ================= ============== ===================================
+0.25 on M2 to M7 (platform's) 2,130             3,425          1,766 at 320 to 360 um, 277 at 280
+                                                               to 320 um
+0.25 M2, 0.20 M3, 0.15 M4-M7  598               908            517 at 320 to 360 um, 78 at 280 to
+                                                               320 um
+============================= ================= ============== ===================================
+
+The second probe did not reach zero overflow in 15 iterations: the router
+then took the clock trunk's rule off some nets and started again, and the
+session was ended before it finished. The congested gcells lie in the band
+(about y = 325 to 350 um), among the V and t capture buses, the V read
+data and the fill port's nets. With the capacity that detailed routing
+can use, the band's 24.3 um do not carry its nets: flow/floorplan.py sizes
+the band for the 618 bus nets across its centre cut on M2 and M4 at 70%
+use, and leaves out the band's own local nets and the tracks that pin
+access takes.

@@ -49,9 +49,11 @@ the tree stage before the last two changes it ended with overflow 13 to
 18 and -121.6 to -240.1 ps setup on global-routing parasitics (runs
 top_route_25 and top_route_27). Detailed routing of top_route_25 fell
 only from 103,268 to 81,072 violations in its second iteration and was
-ended by hand; the global route keeps back less of each layer than the
-platform does, which is the next cause to measure (runs/top_route_25.rst,
-design review rows D16 to D18). No detailed route of the W = 16 top has
+ended by hand. Its global route passes only because it keeps back 0.05 to
+0.15 of each layer; with the platform's 0.25 the band overflows at 2,130
+gcells, so the band's 24.3 um, sized by flow/floorplan.py for its bus
+nets alone, are too low for what detailed routing can use
+(runs/top_route_25.rst, design review rows D16 to D19). No detailed route of the W = 16 top has
 been finished, so the top's physical sign-off items stay open in
 signoff/pending. Every figure below names the run or script that measured
 it. W = 32 figures are kept where no W = 16 figure exists yet, and are
