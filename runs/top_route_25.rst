@@ -241,4 +241,7 @@ data and the fill port's nets. With the capacity that detailed routing
 can use, the band's 24.3 um do not carry its nets: flow/floorplan.py sizes
 the band for the 618 bus nets across its centre cut on M2 and M4 at 70%
 use, and leaves out the band's own local nets and the tracks that pin
-access takes.
+access takes. runs/top_route_27_overflow_platform.png draws the first
+probe's overflow (flow/diag/congestion_map.py, 4 um bins, horizontal red,
+vertical blue): two clusters in the band, on either side of the die's
+middle.
