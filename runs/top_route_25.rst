@@ -243,5 +243,5 @@ the band for the 618 bus nets across its centre cut on M2 and M4 at 70%
 use, and leaves out the band's own local nets and the tracks that pin
 access takes. runs/top_route_27_overflow_platform.png draws the first
 probe's overflow (flow/diag/congestion_map.py, 4 um bins, horizontal red,
-vertical blue): two clusters in the band, on either side of the die's
-middle.
+vertical blue): two clusters in the band, at x = 80 to 200 um and 240 to
+360 um (1,597 and 1,805 of the 3,425 overflow).
