@@ -47,6 +47,9 @@ top_route_28 global-routing probe of top_cts_25 before repair: repair in the rou
              overflow 18, -205.1 ps setup at the t gate's
              leaf enables, -46.4 ps hold, 626 endpoints under
              6 ps
+top_route_29 routing stages of top_cts_25 (variant d16c):      the hold stage (running at this
+             setup stage -159.4 ps at a dO SRAM's address,     record's commit)
+             leaf enables -57.6 ps at worst
 ============ ================================================= ====================================
 
 2 Hold stage (top_route_25)
@@ -190,6 +193,21 @@ than the gate was (1,403.5 against 1,243.3 ps in top_route_25's route),
 so a repaired enable net is expected to close, which the routing stages
 (top_route_29) are to show. The probe's 626 hold endpoints under 6 ps
 (374 negative) compare with 662 (407) for top_cts_24.
+
+5.1 Routing stages of top_cts_25 (top_route_29)
+------------------------------------------------
+
+Copies of the stage scripts of commit 9275b82 ran from build/scratch on a
+flow variant (d16c) with four threads. The setup stage ended at
+-159.4 ps setup, TNS -3,319.2 ps and -77.4 ps hold (flow log); its setup
+repair took 732 s (1,469 s in top_route_27). A scratch timing session of
+its database, with the routes that it holds, listed the worst setup
+endpoints: a dO SRAM's address from the fill port's write address register
+(-159.4 ps), fill data registers (-119.2 ps), and the t SRAM's write data
+from u_fill_port/t_word (-119.0 ps). Of the 200 worst endpoints, 50 are
+leaf gate enables, the worst -57.6 ps at the v gate's leaves (-94.6 ps at
+the gates themselves after top_route_20's setup stage). The hold stage was
+still running when this record was written.
 
 6 Detailed routing (top_route_25)
 =================================
