@@ -174,8 +174,10 @@ D16  high     fill_valid and out_ready reach clock-gate    Open. Tried: delay bu
               (runs top_cts_19, top_route_18).             top_cts_25): tree stage -34.0 ps, not at an
                                                            enable; before the routing stage's repair
                                                            the enables' long net missed by 205.1 ps
-                                                           (top_route_28). Left: a registered enable
-                                                           in the RTL, which needs a new freeze.
+                                                           (top_route_28), after the routing stage's
+                                                           setup repair by 57.6 ps (top_route_29).
+                                                           Left: a registered enable in the RTL,
+                                                           which needs a new freeze.
 D17  high     The fill port's t, v and dO gated trees (263 Partly mended. Splitting leaves over 60 um   Global-routing probes top_route_22 (scratch),
               registers each over 130 to 175 um) are weak  (clock_leaf_split.tcl, top_cts_23) cut the   top_route_23 and top_route_26. Sign-off hold
               on routed parasitics: a leaf of 24 registers route's hold before repair from -94.5 to     (open).
