@@ -252,8 +252,8 @@ Adjustments                   Congested gcells  Overflow sum   Where (y of the g
 ============================= ================= ============== ===================================
 
 The second probe did not reach zero overflow in 15 iterations: the router
-then took the clock trunk's rule off some nets and started again, and the
-session was ended before it finished. The congested gcells lie in the band
+then took the clock trunk's rule off some nets and started again. Both
+sessions were then ended by hand, the first during its 13th iteration. The congested gcells lie in the band
 (about y = 325 to 350 um), among the V and t capture buses, the V read
 data and the fill port's nets. With the capacity that detailed routing
 can use, the band's 24.3 um do not carry its nets: flow/floorplan.py sizes
