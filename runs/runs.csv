@@ -104,3 +104,4 @@ top_route_27,5_1_grt setup and hold stages of top_cts_24 (setup stage -161.7 ps;
 top_cts_25,tree stage with the port-enabled clock gates moved to their leaves (clock_gate_leaves.tcl; 245 hold buffers),-34.0,-2257.2,-19.2,,,
 top_route_28,global routing probe of top_cts_25 before repair (626 hold endpoints under 6 ps; 374 negative; worst setup at the t gate's leaf enables),-205.1,,-46.4,18,,
 top_route_29,5_1_grt setup stage of top_cts_25 (variant d16c; setup repair 732 s; worst at a dO SRAM address; leaf enables -57.6 ps at worst),-159.4,-3319.2,-77.4,,,
+top_route_29,5_1_grt hold stage of top_cts_25 (78 hold buffers taken out; 1347 put in at 799 endpoints; routed again from the start; no repair after it),-171.4,-6206.4,-42.4,0,,

@@ -47,9 +47,11 @@ top_route_28 global-routing probe of top_cts_25 before repair: repair in the rou
              overflow 18, -205.1 ps setup at the t gate's
              leaf enables, -46.4 ps hold, 626 endpoints under
              6 ps
-top_route_29 routing stages of top_cts_25 (variant d16c):      the hold stage (running at this
-             setup stage -159.4 ps at a dO SRAM's address,     record's commit)
-             leaf enables -57.6 ps at worst
+top_route_29 routing stages of top_cts_25 (variant d16c):      the global route's layer
+             setup stage -159.4 ps at a dO SRAM's address,     adjustments (section 6)
+             leaf enables -57.6 ps at worst; hold stage 78
+             buffers out, 1,347 in, final route no overflow,
+             -171.4 ps setup, -42.4 ps hold
 ============ ================================================= ====================================
 
 2 Hold stage (top_route_25)
@@ -206,8 +208,20 @@ endpoints: a dO SRAM's address from the fill port's write address register
 (-159.4 ps), fill data registers (-119.2 ps), and the t SRAM's write data
 from u_fill_port/t_word (-119.0 ps). Of the 200 worst endpoints, 50 are
 leaf gate enables, the worst -57.6 ps at the v gate's leaves (-94.6 ps at
-the gates themselves after top_route_20's setup stage). The hold stage was
-still running when this record was written.
+the gates themselves after top_route_20's setup stage).
+
+The hold stage (its copy from before commit d353c56, without the repair
+after the last route): the first route of the setup stage's database
+ended with no overflow, at -194.7 ps setup, -98.4 ps hold and TNS
+-3,933.6 ps. hold_trim.tcl took out 78 buffers and put none back (TNS
+-2,954.6 ps, WNS unchanged). hold_fix.tcl put 1,347 buffers at 799
+endpoints and left 17 for want of setup slack, the worst
+u_fill_port/v_write_data[119] at -8.5 ps; no locked cell moved. The
+route from the start then ended with no overflow, at -171.4 ps setup,
+TNS -6,206.4 ps and -42.4 ps hold. Its worst paths were not read in this
+run. The database (variant d16c, build/flow, not committed) is the first
+W = 16 top whose final global route has no overflow; it is not the
+committed flow's, which also repairs after that route.
 
 6 Detailed routing (top_route_25)
 =================================

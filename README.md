@@ -47,7 +47,9 @@ out hold buffers that setup paths carry without need, pads the rest at
 their pins, legalizes only the new buffers and routes the top again. On
 the tree stage before the last two changes it ended with overflow 13 to
 18 and -121.6 to -240.1 ps setup on global-routing parasitics (runs
-top_route_25 and top_route_27). Detailed routing of top_route_25 fell
+top_route_25 and top_route_27); on the present tree stage with no
+overflow, -171.4 ps setup and -42.4 ps hold (run top_route_29, before the
+hold stage's last repair was added). Detailed routing of top_route_25 fell
 only from 103,268 to 81,072 violations in its second iteration and was
 ended by hand. Its global route passes only because it keeps back 0.05 to
 0.15 of each layer; with the platform's 0.25 the band overflows at 2,130
