@@ -58,8 +58,10 @@ M4_PITCH = 0.048
 # The outline is fixed at the second RTL freeze (W = 16). Inside it, the
 # band takes whatever height the SRAM row and the tile array leave, which
 # must not be less than the height that its cells and buses need. None
-# derives it afresh.
-FROZEN_DIE = (511.92, 394.2)
+# derives it afresh. The die was 511.92 x 394.2 um with a band sized for
+# its buses alone; it is 9.45 um higher since the band is sized for its
+# measured routing demand (BAND_ROUTED_DEMAND below). The tile is unchanged.
+FROZEN_DIE = (511.92, 403.65)
 
 # The tile width of the frozen outline, the one that the search below found
 # nearest the target aspect ratio. None takes the search's width.
@@ -88,6 +90,19 @@ BAND_MIN        = 2.16
 BAND_BUS_NETS  = (256 + 3) + (128 + 4) + (128 + 3 + 16) + (64 + 16)
 BAND_TRACKS_UM = 1 / 0.048 + 1 / 0.064
 BAND_BUS_USE   = 0.70
+
+# The buses are not the band's whole routing demand: its own local nets
+# and the pin access of its cells take tracks too. The global route of run
+# top_route_27 (a 24.3 um band sized for the buses alone), repeated with
+# the platform's layer adjustment of 0.25, which detailed routing needs for
+# pin access, left the band's worst gcell column (x = 121.4 um, among the
+# row capture and column drive nets) 88 tracks over its capacity of about
+# 42.6 gcells of 19.3 tracks: a demand of 1.107 times the capacity. Its
+# detailed route, run with less kept back, did not converge (run
+# top_route_25). The band is sized for that demand at 80% of the capacity.
+BAND_ROUTED_HEIGHT = 24.3
+BAND_ROUTED_DEMAND = (42.6 * 19.3 + 88) / (42.6 * 19.3)
+BAND_ROUTE_USE     = 0.80
 
 # One row, west to east: dO and L/D, then V, then t. Each memory's macros
 # stand together on one side of V, so every band bus has one source and
@@ -226,7 +241,8 @@ def outline(tile_width, tile_core, regions, sizes):
     # band cells cannot use them.
     band_cells = regions["band"] * TOP_UTILIZATION
     band = snap_up(max(BAND_MIN, band_cells * BAND_REPAIR_GROWTH / BAND_PLACED_UTILIZATION / core_width,
-                       BAND_BUS_NETS / (BAND_TRACKS_UM * BAND_BUS_USE)), ROW_HEIGHT)
+                       BAND_BUS_NETS / (BAND_TRACKS_UM * BAND_BUS_USE),
+                       BAND_ROUTED_HEIGHT * BAND_ROUTED_DEMAND / BAND_ROUTE_USE), ROW_HEIGHT)
     core_height = round(snap_up(sram_height, ROW_HEIGHT) + band + array_height, 4)
 
     return {"tile_width": tile_width, "tile_height": tile_height,

@@ -15,14 +15,16 @@ read_sdc $::env(ABT_TOP_FLOW_SDC)
 # repair (run top_cts_5), so it joins here.
 set_max_transition 320 [current_design]
 
-# The platform keeps a quarter of every layer back for pin access. The top's
-# cells fill a fifth of the band, and M5 to M7 carry no cell pins at all, so
-# less is kept back: after one iteration the overflow fell from 372,407 to
-# 226,608, and after ten to 45,851 against 187,530 after five with the
-# platform's values (runs top_route_7c, top_route_10 and top_route_8).
-set_global_routing_layer_adjustment M2 0.15
-set_global_routing_layer_adjustment M3 0.10
-set_global_routing_layer_adjustment M4-M7 0.05
+# The platform keeps a quarter of every layer back for pin access. M2 to
+# M4 carry the cells' and the SRAMs' pins, so they keep the platform's
+# share. With 0.15 on M2, 0.10 on M3 and 0.05 above, the global route ended
+# without overflow and detailed routing did not converge (103,268 and
+# 81,072 violations after two iterations, mostly shorts and end-of-line
+# keep-out on M2 to M5, run top_route_25). M5 to M7 carry no cell pins,
+# and keep back less. The band is sized for its demand at this share
+# (flow/floorplan.py, BAND_ROUTED_DEMAND).
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
 
 # The register tree's nets carry the tree builder's double-spacing rule.
 # With an overflow, global routing drops it a few nets at a time and routes
