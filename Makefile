@@ -202,7 +202,7 @@ cts-top: $(STAMPS)/top_cts.done
 $(STAMPS)/top_cts.hash: $(STAMPS)/top_place.hash FORCE
 	@$(STAMP) $@ $(STAMPS)/top_place.hash flow/abt_top/cts_pre.tcl flow/abt_top/cts_post.tcl \
 	  flow/abt_top/clock_htree.tcl flow/abt_top/clock_balance.tcl flow/abt_top/hold_fix.tcl \
-	  flow/abt_top/clock_leaf_recluster.tcl flow/abt_top/clock_gate_leaves.tcl
+	  flow/abt_top/clock_leaf_recluster.tcl flow/abt_top/clock_gate_leaves.tcl flow/abt_top/clock_sram_chain.tcl
 
 $(STAMPS)/top_cts.done: $(STAMPS)/top_cts.hash $(STAMPS)/top_place.done
 	$(ORFS_TOP) clean_cts

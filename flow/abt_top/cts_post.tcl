@@ -107,53 +107,19 @@ source $::env(ABT_ROOT)/flow/abt_top/clock_htree.tcl
 
 # Every SRAM input needs 50 ps of hold. Clocked with the registers, the
 # SRAMs' 2,100 inputs took most of 8,400 hold buffers, and the band could
-# not legalize them (run top_cts_3). Each SRAM buffer is moved up the tree,
-# a level at a time, until the SRAM is clocked at least sram_advance ps
-# before the registers' mean. Its write and address paths give up that
-# much setup, and its read paths gain it.
+# not legalize them (run top_cts_3). Each SRAM's clock is therefore tapped
+# up the tree until the SRAM is clocked at least sram_advance ps before the
+# registers' mean, over repeaters of the tree's kind at most 40 um apart,
+# so that its delay is mostly cells at every corner like the registers'
+# (clock_sram_chain.tcl). Its write and address paths give up that much
+# setup, and its read paths gain it.
 set sram_advance 60.0
-set register_mean [abt_register_mean]
-set pending {}
+set sram_buffers {}
 for {set index 1} {$index <= $::abt_sram_buffers} {incr index} {
-  lappend pending [$block findInst clock_sram${index}_buffer]
+  lappend sram_buffers [$block findInst clock_sram${index}_buffer]
 }
-for {set level 0} {$level < 8 && [llength $pending] > 0} {incr level} {
-  estimate_parasitics -placement
-  set moved {}
-  foreach buffer $pending {
-    set sram_pin [lindex [abt_loads [[$buffer findITerm Y] getNet]] 0]
-    set arrival [abt_pin_arrival $sram_pin]
-    set input [[$buffer findITerm A] getNet]
-    set driver ""
-    foreach iterm [$input getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    # A climb that lands more than twice the advance early, on a long run
-    # from a high level, is taken back.
-    if {$arrival < $register_mean - 2 * $sram_advance && [info exists below($buffer)]} {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $below($buffer)
-      puts [format "cts_post: %s would be clocked at %.1f ps, one level down again" \
-        [[$sram_pin getInst] getName] $arrival]
-      continue
-    }
-
-    # Only buffers are climbed, so the SRAM clock is never inverted
-    if {$arrival <= $register_mean - $sram_advance || $driver eq ""
-        || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-      puts [format "cts_post: %s clocked at %.1f ps, registers' mean %.1f ps, %d levels up" \
-        [[$sram_pin getInst] getName] $arrival $register_mean $level]
-      continue
-    }
-    set below($buffer) $input
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    lappend moved $buffer
-  }
-  set pending $moved
-}
+source $::env(ABT_ROOT)/flow/abt_top/clock_sram_chain.tcl
+abt_sram_chains $sram_buffers $sram_advance 40.0
 detailed_placement
 
 # ----------------------------------------------------------------------------
