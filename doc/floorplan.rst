@@ -121,7 +121,7 @@ Region          Modules                           Cells         Size
 =============== ================================= ============= ===============
 west strip      u_ring                            206 um²       2.16 um wide
 east column     u_merge, u_output_fifo            2,189 um²     17.28 um wide
-band            all other top logic               4,193 um²     24.3 um high
+band            all other top logic               4,193 um²     33.75 um high
 =============== ================================= ============= ===============
 
 The band's height is set by its buses, not by its cells. Every bus of the
@@ -132,6 +132,18 @@ of the t macros (80), 618 nets in all. Their tracks are M4 and M6 (36.5 a
 micron), since M2 serves the cells' pins, and global routing is held to
 70% of them, which needs 24.2 um. The cells alone would need 10.4 um at 65%
 after repair growth.
+
+The buses are not the band's whole routing demand. The band was 24.3 um
+high, sized for its buses alone, until run top_route_27. Its global route
+was repeated with the platform's layer adjustment of 0.25, the share that
+detailed routing needs for pin access, and the band's worst gcell column
+(x = 121.4 um, among the row capture and column drive nets) then came out
+88 tracks over its capacity of about 42.6 gcells of 19.3 tracks, a demand
+of 1.107 times the capacity; the detailed route of run top_route_25, whose
+global route had kept back less, did not converge (runs/top_route_25.rst
+section 6). The band is now sized for that demand at 80% of its capacity,
+24.3 x 1.107 / 0.80 = 33.6 um, 33.75 um on the row grid, which sets its
+height.
 
 The strip and the column span the height of the tile array, and the band
 spans the core's width under the SRAM row. The west strip is held to its
@@ -220,6 +232,14 @@ frozen die, failing if that is less than the band's own derivation. The
 first outline (W = 32, RTL freeze at commit 8d2f55a) was 572.4 x 439.02 um
 with a 133.92 x 88.02 um tile.
 
+At the second freeze the top's die was 511.92 x 394.2 um (1.299:1), with
+the band sized for its buses alone. The band's routing demand (section
+3.1) raised it to 33.75 um, and the die to 511.92 x 403.65 um (1.268:1).
+The tile, the tile array, the SRAM row and the strips are unchanged; the
+SRAM row moves up by the 9.45 um. With the tile fixed at 118.8 um the
+aspect ratio stays below 1.3:1: the search would now pick a 120.528 um
+tile, which would need the tile hardened again.
+
 The following table gives the result.
 
 ======================== ==================================
@@ -228,13 +248,13 @@ Quantity                 Value
 Tile die                 118.8 x 77.22 um
 Tile core                117.936 x 76.14 um, margins 0.432 and 0.54 um
 Array                    488.16 x 317.52 um
-Top die                  511.92 x 394.2 um (201,799 um²)
-Top core                 507.6 x 389.88 um, 2.16 um margin
-Aspect ratio             1.299
+Top die                  511.92 x 403.65 um (206,637 um²)
+Top core                 507.6 x 399.33 um, 2.16 um margin
+Aspect ratio             1.268
 Top cell area with scan  3,426 um²
-Band                     24.3 um high
-Top open area            18,507 um²
-Top utilization          18.5% synthesized
+Band                     33.75 um high
+Top open area            23,304 um²
+Top utilization          14.7% synthesized
 Channel windows          317 um²
 ======================== ==================================
 

@@ -13,7 +13,7 @@ Mosbachite-ABT integration notes
 Mosbachite-ABT is the attention-backward score-gradient block of one tensor
 cluster. It takes score tiles as fill packets from the fabric, streams {dS,
 P} pairs to the tensor engine and is configured over the accelerator's
-register ring. The chip sees one macro, abt_top (511.92 x 394.2 um on
+register ring. The chip sees one macro, abt_top (511.92 x 403.65 um on
 ASAP7, flow/floorplan.py), which contains 16 instances of the hardened tile
 abt_tile (118.8 x 77.22 um) and 13 SRAM macros. Both levels are handed off,
 because the top's netlist and SPEF leave the tiles as instances of

@@ -31,7 +31,7 @@ section 3.4).
 | Level | Die | Core | Die area |
 |---|---|---|---|
 | abt_tile | 118.8 x 77.22 um | 117.936 x 76.14 um | 9,174 um² |
-| abt_top | 511.92 x 394.2 um | 507.6 x 389.88 um | 201,799 um² |
+| abt_top | 511.92 x 403.65 um | 507.6 x 399.33 um | 206,637 um² |
 
 The tile is signed off at W = 16: rebuilt from the checkout with its hold
 ECO (run tile_eco_2), its whole `signoff run` ends SIGNOFF PASS (run
@@ -76,7 +76,7 @@ has been measured so far.
 | exp2 table against the specification | equal | 48 of 48 coefficients equal | tests/exp2/run.sh |
 | Tile cells (estimate 26,000) | locked 52,000 | 41,342 (54,286 at W = 32) | tile synthesis, runs/cell_count.rst |
 | Top own cells (estimate 16,000) | locked 32,000 | 21,958 (23,215 at W = 32) | top synthesis, runs/cell_count.rst |
-| Outline aspect ratio | about 1.3:1 | 1.299 | flow/floorplan.py derivation |
+| Outline aspect ratio | about 1.3:1 | 1.268 (1.299 before the band was sized for its routing demand, design review row D19) | flow/floorplan.py derivation |
 | Channels between tiles | ≤ 12 um | 4.32 and 2.16 um | flow/floorplan.py derivation |
 | Tile utilization | 58% start | 57.7% synthesized | flow/floorplan.py |
 | Top utilization | 52% start | 18.5% synthesized; the band's 24.3 um are set by its 618 bus nets, not its cells | flow/floorplan.py (open) |
