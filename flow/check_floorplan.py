@@ -22,6 +22,8 @@ UTILIZATION = {"abt_tile": (0.56, 0.72), "abt_top": (0.44, 0.72)}
 BUFFER_MASTERS = r"^(BUF|INV|HB|TAPCELL|DLL)"
 CHANNEL_MAX = 12.0
 PIN_CHANNEL_MIN = 11.0
+# The t and L/D macros have 140 pins on their edge (floorplan document section 3.2)
+PIN_CHANNEL_SMALL = 5.4
 TOP_LAYER = {"abt_tile": "M6", "abt_top": "M7"}
 SUPPLY_PIN_LAYER = {"abt_tile": "M6", "abt_top": "M9"}
 TILE_INPUTS_NORTH = True
@@ -193,26 +195,38 @@ def check_top(block):
     message = f"{len(srams)} SRAMs and {len(tiles)} tiles"
     passed(message) if (len(srams), len(tiles)) == (13, 16) else fail(message)
 
-    # SRAMs: north edge, pin edge facing a clear channel
+    # SRAMs: north edge, at the plan's orientation, the pin edge facing the
+    # plan's channel, which holds no other macro and is blocked
     blockages = [box_of(block, blockage.getBBox()) for blockage in block.getBlockages()]
     boxes = {inst.getName(): box_of(block, inst.getBBox()) for inst in macros}
-    centre = (die[0] + die[2]) / 2
     for inst in srams:
-        box = boxes[inst.getName()]
+        name = inst.getName()
+        match = re.search(r"g_pair\\?\[(\d)\\?\]\.g_half\\?\[(\d)\\?\]\.u_(v|t|do)_sram", name)
+        role = f"{match.group(3)} {match.group(1)} {match.group(2)}" if match else ("ld" if "u_ld_sram" in name else None)
+        if role not in plan["srams"]:
+            fail(f"{name} has no place in the plan")
+            continue
+        slot = plan["srams"][role]
+        box = boxes[name]
         orient = inst.getOrient()
-        expected = "MY" if (box[0] + box[2]) / 2 < centre else "R0"
-        straddles = box[0] < centre < box[2]
-        if orient != expected and not (straddles and orient in ("MY", "R0")):
-            fail(f"{inst.getName()} is {orient}, planned {expected} so that its pins face the centre")
-        channel = ([box[2], box[1], box[2] + PIN_CHANNEL_MIN, box[3]] if orient == "MY"
-                   else [box[0] - PIN_CHANNEL_MIN, box[1], box[0], box[3]])
-        crowded = [name for name, other in boxes.items() if name != inst.getName() and overlap(channel, other) > 0]
+        if orient != slot["orient"]:
+            fail(f"{name} is {orient}, planned {slot['orient']} so that its pins face its channel")
+        left, right = slot["channel"]
+        pin_edge = box[2] if orient == "MY" else box[0]
+        if min(abs(pin_edge - left), abs(pin_edge - right)) > 0.01:
+            fail(f"{name} pin edge at {pin_edge:.3f} um does not border its channel {left} to {right} um")
+        channel = [left, box[1], right, box[3]]
+        crowded = [other_name for other_name, other in boxes.items() if other_name != name and overlap(channel, other) > 0]
         if crowded:
-            fail(f"{inst.getName()} pin channel holds {crowded}")
-        if not any(overlap(channel, blockage) >= 0.99 * PIN_CHANNEL_MIN * (box[3] - box[1]) for blockage in blockages):
-            fail(f"{inst.getName()} pin channel is not blocked")
+            fail(f"{name} pin channel holds {crowded}")
+        if not any(overlap(channel, blockage) >= 0.99 * overlap(channel, channel) for blockage in blockages):
+            fail(f"{name} pin channel is not blocked")
+        width = right - left
+        minimum = PIN_CHANNEL_MIN if inst.getMaster().getName() == "fakeram7_64x256" else PIN_CHANNEL_SMALL
+        if width < minimum - 1e-6:
+            fail(f"{name} pin channel {width:.3f} um, under {minimum} um")
         if box[3] < core[3] - 50.0:
-            fail(f"{inst.getName()} is not at the north edge")
+            fail(f"{name} is not at the north edge")
     passed("SRAM orientation, pin channels and north edge checked")
 
     # Tiles: 4 x 4, channels within the limit and blocked
