@@ -19,8 +19,8 @@ onwards from faults found while the specification was written. Rows V1 and
 V2 come from a review of the revision that followed the first full pass
 (W = 16, the top's band and fill pins, the clock budget). Rows D10 to D15
 are the findings of the review of the first full pass, D16 a finding of
-the W = 16 top's tree stage, and D17 to D19 findings of its routing
-stage.
+the W = 16 top's tree stage, D17 to D19 findings of its routing stage,
+and D20 a finding of the tree stage on the band of D19.
 
 2 Findings
 ==========
@@ -194,15 +194,24 @@ D18  medium   The routing stage's hold step put 3,586      The hold step is a st
               cells (43,391 um in all), and the            legalized, and the top is routed again from
               incremental route ended congested at 69      the start. top_route_25: 2,629 buffers, no
               gcells with -252.6 ps setup (top_route_22).  standing cell moved, overflow 13.
-D19  high     The band's height (24.3 um) is sized for the Open. Next: size the band from a probe of    Detailed routing of run top_route_25;
-              618 bus nets across its centre cut on M2 and the global route at the capacity detailed    global-routing probes of top_route_27's
-              M4 at 70% use (flow/floorplan.py), without   routing can use, and derive the outline      database (runs/top_route_25.rst section 6).
-              its local nets or the tracks that pin access again from it.
-              takes. The global route passes only with
-              0.05 to 0.15 of each layer kept back, and
-              detailed routing then found 103,268
+D19  high     The band's height (24.3 um) is sized for the The band is sized for the demand that the    Detailed routing of run top_route_25;
+              618 bus nets across its centre cut on M2 and probe measured, 1.107 times the capacity of  global-routing probes of top_route_27's
+              M4 at 70% use (flow/floorplan.py), without   its worst gcell column at the platform's     database (runs/top_route_25.rst section 6).
+              its local nets or the tracks that pin access 0.25, at 80%: 33.75 um, die 511.92 x 403.65  First global route of top_route_31: no
+              takes. The global route passes only with     um (flow/floorplan.py). Global routing keeps overflow after 15 iterations
+              0.05 to 0.15 of each layer kept back, and    0.25 of M2 to M4 and 0.15 of M5 to M7        (runs/top_route_30.rst). Detailed routing:
+              detailed routing then found 103,268          (grt_pre.tcl).                               section 4 of that record.
               violations after one iteration and 81,072
               after two (top_route_25). With the
               platform's 0.25, 2,130 gcells of the band
               overflow after ten iterations.
+D20  high     Each SRAM's clock buffer stood at its pin,   The run is repeated by BUFx8 stages at most  Tree stages top_cts_26 (without) and
+              fed over 55 to 130 um of wire from a tree    40 um apart, and the tap climbs the tree     top_cts_27 (with); routing stages
+              net. That delay is mostly wire and about as  until the SRAM is clocked 60 ps before the   top_route_30 and top_route_31
+              slow at FF as at SS: a dO SRAM was 29 ps     registers' mean at SS, for at most eight     (runs/top_route_30.rst). Sign-off timing
+              late at FF and 180 ps early at SS against    levels (clock_sram_chain.tcl). Ten SRAMs     (open).
+              its registers (top_route_26), its inputs     stay short of the 60 ps, four of them after
+              took hold buffers at FF and its address      the mean, by up to 45.6 ps at SS
+              missed setup at SS (-159.4 ps,               (top_cts_27).
+              top_route_29).
 ==== ======== ============================================ ============================================ ============================================

@@ -24,8 +24,9 @@
 #
 # The chain grows as the tap climbs, since the tree's upper drivers stand
 # further from the SRAM row: in run top_cts_27, nine of the 13 SRAMs
-# reached the eighth level, and seven of them stayed short of the advance,
-# from 32.5 ps before to 45.6 ps after the registers' mean at SS.
+# reached the eighth level. With every chain built, ten SRAMs were clocked
+# less than the advance before the registers' mean at SS, from 59.5 ps
+# before it to 45.6 ps after it.
 # Choosing the tap by a predicted arrival over the whole tree was tried in
 # a scratch tree stage; it tapped the tile H-tree's trunk, which shifted
 # the trunk's arrivals by up to 80 ps, and was dropped.
