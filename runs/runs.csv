@@ -105,9 +105,9 @@ top_cts_25,tree stage with the port-enabled clock gates moved to their leaves (c
 top_route_28,global routing probe of top_cts_25 before repair (626 hold endpoints under 6 ps; 374 negative; worst setup at the t gate's leaf enables),-205.1,,-46.4,18,,
 top_route_29,5_1_grt setup stage of top_cts_25 (variant d16c; setup repair 732 s; worst at a dO SRAM address; leaf enables -57.6 ps at worst),-159.4,-3319.2,-77.4,,,
 top_route_29,5_1_grt hold stage of top_cts_25 (78 hold buffers taken out; 1347 put in at 799 endpoints; routed again from the start; no repair after it),-171.4,-6206.4,-42.4,0,,
-top_place_22,floorplan and placement on the 33.75 um band (die 511.92 x 403.65 um),31.2,0.0,,,,
-top_cts_26,tree stage of top_place_22 with the SRAM clocks over unbuffered wire (894 hold buffers),-78.2,-3279.5,-58.5,,,
-top_cts_27,tree stage of top_place_22 with the SRAM clocks over repeater chains (clock_sram_chain.tcl; 113 hold buffers),-40.9,-2593.8,3.3,,,
+top_place_23,floorplan and placement on the 33.75 um band (die 511.92 x 403.65 um),31.2,0.0,,,,
+top_cts_26,tree stage of top_place_23 with the SRAM clocks over unbuffered wire (894 hold buffers),-78.2,-3279.5,-58.5,,,
+top_cts_27,tree stage of top_place_23 with the SRAM clocks over repeater chains (clock_sram_chain.tcl; 113 hold buffers),-40.9,-2593.8,3.3,,,
 top_route_30,5_1_grt setup stage of top_cts_26: first global route before repair (ended by hand during setup repair),-306.4,-102979.4,-130.8,23,,
 top_route_31,5_1_grt setup stage of top_cts_27 (variant sc; first global route with no overflow),-39.0,-111.3,-109.2,0,,
 top_route_31,5_1_grt hold stage of top_cts_27 (2 hold buffers taken out; 2086 put in at 939 endpoints; routed again from the start; repair after it),-95.7,-5028.6,-62.3,0,,

@@ -4,7 +4,7 @@
 .. ============================================================================
 
 ==============================================================
-Runs top_place_22, top_cts_26 and 27, top_route_30 and 31
+Runs top_place_23, top_cts_26 and 27, top_route_30 and 31
 ==============================================================
 
 1 Runs
@@ -20,7 +20,7 @@ taken as the base flow's (section 5).
 ============ ================================================= ====================================
 Run          Result                                            Next step
 ============ ================================================= ====================================
-top_place_22 floorplan and placement on the 33.75 um band       tree stage
+top_place_23 floorplan and placement on the 33.75 um band       tree stage
              (commit ea5aa8e, die 511.92 x 403.65 um):
              +31.2 ps setup after placement; utilization of
              the open regions 0.190 (flow/check_floorplan.py)
@@ -136,7 +136,7 @@ put 49 buffers on 28 nets, and the stage ended at -95.7 ps setup, TNS
 Detailed routing of this database on 12 threads (the stage's arguments,
 64 iterations at most) counted 3,017 violations at 10% of its first
 iteration, 12,987 at 30% and 33,868 at 80%, against 7,928 at 10% for
-top_route_25. It was ended by hand at 80% of that iteration, 48 minutes
-in, because it could not end, and so save anything, before this
+top_route_25. It was ended by hand after 80% of that iteration, 56
+minutes after the stage started, because it could not end, and so save anything, before this
 session's landing. The probe of section 5 runs two iterations and saves
 its database and violation report.

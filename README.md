@@ -9,14 +9,15 @@ top level (abt_top) with 13 SRAM macros, a fill port, a sequencer, the V, t
 and row broadcasts, an output merge and a configuration ring, around 16
 copies of one hardened tile (abt_tile) in a 4 x 4 array.
 
-![Top after its clock tree stage, cells coloured by unit](runs/top_route_18_cts.png)
+![Top after its routing stages, cells coloured by unit](runs/top_route_31.png)
 
-The picture is the top of run top_route_18 (511.92 x 394.2 um) after its
-clock tree stage: the 13 SRAMs along the north edge (dO and L/D, then V,
-then t, west to east, with the wide pin channels of the V group), the band
-under them (broadcast in brown, fill port in yellow), the 16 tiles in dark
-grey, the output merge and FIFO in the east column (cyan) and the ring in
-the west strip (orange).
+The picture is the top of run top_route_31 (511.92 x 403.65 um) after its
+global routing stages, drawn by flow/layout_table.py and
+flow/layout_picture.py: the 13 SRAMs along the north edge (dO and L/D,
+then V, then t, west to east, with the wide pin channels of the V group),
+the 33.75 um band under them (broadcast in brown, fill port in yellow),
+the 16 tiles in dark grey, the output merge and FIFO in the east column
+(cyan) and the ring in the west strip (orange).
 
 ## Status
 
@@ -35,27 +36,24 @@ section 3.4).
 
 The tile is signed off at W = 16: rebuilt from the checkout with its hold
 ECO (run tile_eco_2), its whole `signoff run` ends SIGNOFF PASS (run
-tile_signoff_4, runs/tile_signoff_4.rst). The top is not signed off. Its
-tree stage clocks the lockup latches from their tiles' leaves, builds the
-register tree with buffers at most 40 um apart, clusters the leaves of the
-fill port's gated trees again by place, and moves the ten clock gates
-whose enables follow an input port within the cycle down to their trees'
-leaves; it then reports -34.0 ps setup at a fill data register and
--19.2 ps hold, with 245 hold buffers (run top_cts_25; 9,188 at W = 32).
-The routing stage is a setup stage and a hold stage: the hold stage takes
-out hold buffers that setup paths carry without need, pads the rest at
-their pins, legalizes only the new buffers and routes the top again. On
-the tree stage before the last two changes it ended with overflow 13 to
-18 and -121.6 to -240.1 ps setup on global-routing parasitics (runs
-top_route_25 and top_route_27); on the present tree stage with no
-overflow, -171.4 ps setup and -42.4 ps hold (run top_route_29, before the
-hold stage's last repair was added). Detailed routing of top_route_25 fell
-only from 103,268 to 81,072 violations in its second iteration and was
-ended by hand. Its global route passes only because it keeps back 0.05 to
-0.15 of each layer; with the platform's 0.25 the band overflows at 2,130
-gcells, so the band's 24.3 um, sized by flow/floorplan.py for its bus
-nets alone, are too low for what detailed routing can use
-(runs/top_route_25.rst, design review rows D16 to D19). No detailed route of the W = 16 top has
+tile_signoff_4, runs/tile_signoff_4.rst). The top is not signed off. Its band is now sized for its measured
+routing demand (33.75 um, die 511.92 x 403.65 um; design review row D19),
+global routing keeps the platform's quarter of M2 to M4 back for pin
+access, and each SRAM is clocked over a chain of repeaters so that its
+clock tracks the registers' across corners (row D20). On that outline the
+tree stage reports -40.9 ps setup and +3.3 ps hold with 113 hold buffers
+(run top_cts_27; -78.2 ps and -58.5 ps with 894 without the chains, run
+top_cts_26). The routing stage is a setup stage and a hold stage (the
+hold stage takes out hold buffers that setup paths carry without need,
+pads the rest at their pins, legalizes only the new buffers and routes
+the top again). Its first global route ends with no overflow, where the
+old 24.3 um band overflowed at 2,130 gcells with 0.25 kept back on every
+layer; the
+setup stage ends at -39.0 ps, and the hold stage at -95.7 ps setup and
+-62.3 ps hold on global-routing parasitics (run top_route_31,
+runs/top_route_30.rst). Its detailed route counted 33,868 violations at
+80% of its first iteration, against 103,268 after the whole first
+iteration on the old band (run top_route_25). No detailed route of the W = 16 top has
 been finished, so the top's physical sign-off items stay open in
 signoff/pending. Every figure below names the run or script that measured
 it. W = 32 figures are kept where no W = 16 figure exists yet, and are
@@ -85,10 +83,10 @@ has been measured so far.
 | Tile static IR drop | 0.3% | 0.21% VDD, 0.19% VSS | tile_signoff_4 |
 | Mutants in the tile, all modules and control | 85%, 70% | 28 of 30, 15 of 20 | tile_signoff_4 |
 | Tile clock insertion | 230 ps share | 215.9 ps mean at SS after the tree stage | tile_cts_4 |
-| Top band cut demand | fits the tracks | 1,247 nets at the centre cut, 1,529 at the worst (2,200 to 3,300 at W = 32); routed globally with no overflow | flow/diag/cut_demand.tcl, top_place_22 |
-| Top after the clock tree | ≥ 0 setup and hold | -34.0 ps setup at a fill data register, -19.2 ps hold (flow's figures, placement parasitics); 245 hold buffers (9,188 at W = 32); -71.8 ps at the clock-gate enables before they were moved to the leaves | top_cts_25, top_route_18 tree stage (open) |
-| Top global routing | no overflow | none after 15 iterations before repair (177 before the V channels were widened); after the hold stage, routed again from the start, overflow 13 and 18 | top_route_17, top_route_18, top_route_25, top_route_27 (open) |
-| Top detailed routing, DRC, LVS | clean | not finished at W = 16: 103,268 violations after the first iteration and 81,072 after the second, then ended by hand | top_route_25 (open) |
+| Top band cut demand | fits the tracks | on the 24.3 um band: 1,247 nets at the centre cut, 1,529 at the worst (2,200 to 3,300 at W = 32); not counted on the 33.75 um band | flow/diag/cut_demand.tcl, top_place_22 |
+| Top after the clock tree | ≥ 0 setup and hold | -40.9 ps setup, +3.3 ps hold (flow's figures, placement parasitics); 113 hold buffers (894 without the SRAM clock chains, 9,188 at W = 32) | top_cts_27, top_cts_26 (open) |
+| Top global routing | no overflow | none after 15 iterations with 0.25 of M2 to M4 and 0.15 of M5 to M7 kept back; after the hold stage, routed again from the start, none (the 24.3 um band overflowed at 2,130 gcells with 0.25 on every layer) | top_route_31, top_route_27 probe |
+| Top detailed routing, DRC, LVS | clean | not finished at W = 16: 33,868 violations at 80% of the first iteration on the 33.75 um band; 103,268 after the first iteration and 81,072 after the second on the 24.3 um band | top_route_31, top_route_25 (open) |
 | Top setup and hold, routed | ≥ 0 | not run at W = 16; -1,461.4 ps setup and -332.2 ps hold at W = 32 | top_signoff_2 (open) |
 | Clock insertion, skew | 595 ps, 100 ps | not measured flat at W = 16: tile pins 357.8 to 381.5 ps and top registers at a mean of 592.2 ps in the tree stage's estimate; 679.6 to 1,173.8 ps and 494.2 ps at W = 32 | top_route_18 tree stage, flow/metrics/insertion.tcl on top_signoff_1 (open) |
 | Flip-flops behind clock gates | ≥ 92% | 99.55% for the block at W = 32 | flow/metrics/gated_share.py, top_signoff_2 |
