@@ -137,6 +137,26 @@ Detailed routing of this database on 12 threads (the stage's arguments,
 64 iterations at most) counted 3,017 violations at 10% of its first
 iteration, 12,987 at 30% and 33,868 at 80%, against 7,928 at 10% for
 top_route_25. It was ended by hand after 80% of that iteration, 56
-minutes after the stage started, because it could not end, and so save anything, before this
-session's landing. The probe of section 5 runs two iterations and saves
-its database and violation report.
+minutes after the stage started, because it could not end, and so save
+anything, before this session's landing.
+
+A second start, with the iterations bounded (DETAILED_ROUTE_END_ITERATION
+on the command line; the bound counts inclusively, so 2 runs three
+iterations), ended its first iteration after 61 min 48 s with 48,361
+violations, against 103,268 on the old band (top_route_25) and 9,281 for
+the tile (tile_route_1). It was ended by hand in its second iteration,
+which would not have ended before this session's landing either. The
+first iteration's violations by kind and layer:
+
+=============== ====== ====== ====== ====== ====== ====== ====== ======
+Kind            M2     M3     M4     M5     M6     M7     V2-V6  M1
+=============== ====== ====== ====== ====== ====== ====== ====== ======
+eolKeepOut      4,584  4,124  5,777  1,611  520    54     0      0
+Short           3,904  3,289  2,444  1,363  1,058  82     659    0
+Metal spacing   1,015  2,811  1,316  658    298    29     0      94
+End of line     1,061  1,293  1,072  307    94     16     0      0
+Recheck         1,722  1,497  1,150  607    253    34     0      12
+Cut spacing     0      0      0      0      0      0      3,243  0
+Corner spacing  0      1      0      0      0      0      0      0
+Rect only       0      0      109    180    17     3      0      0
+=============== ====== ====== ====== ====== ====== ====== ====== ======

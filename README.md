@@ -51,9 +51,9 @@ old 24.3 um band overflowed at 2,130 gcells with 0.25 kept back on every
 layer; the
 setup stage ends at -39.0 ps, and the hold stage at -95.7 ps setup and
 -62.3 ps hold on global-routing parasitics (run top_route_31,
-runs/top_route_30.rst). Its detailed route counted 33,868 violations at
-80% of its first iteration, against 103,268 after the whole first
-iteration on the old band (run top_route_25). No detailed route of the W = 16 top has
+runs/top_route_30.rst). Its detailed route counted 48,361 violations
+after its first iteration, against 103,268 on the old band (run
+top_route_25) and 9,281 in the tile. No detailed route of the W = 16 top has
 been finished, so the top's physical sign-off items stay open in
 signoff/pending. Every figure below names the run or script that measured
 it. W = 32 figures are kept where no W = 16 figure exists yet, and are
@@ -86,7 +86,7 @@ has been measured so far.
 | Top band cut demand | fits the tracks | on the 24.3 um band: 1,247 nets at the centre cut, 1,529 at the worst (2,200 to 3,300 at W = 32); not counted on the 33.75 um band | flow/diag/cut_demand.tcl, top_place_22 |
 | Top after the clock tree | ≥ 0 setup and hold | -40.9 ps setup, +3.3 ps hold (flow's figures, placement parasitics); 113 hold buffers (894 without the SRAM clock chains, 9,188 at W = 32) | top_cts_27, top_cts_26 (open) |
 | Top global routing | no overflow | none after 15 iterations with 0.25 of M2 to M4 and 0.15 of M5 to M7 kept back; after the hold stage, routed again from the start, none (the 24.3 um band overflowed at 2,130 gcells with 0.25 on every layer) | top_route_31, top_route_27 probe |
-| Top detailed routing, DRC, LVS | clean | not finished at W = 16: 33,868 violations at 80% of the first iteration on the 33.75 um band; 103,268 after the first iteration and 81,072 after the second on the 24.3 um band | top_route_31, top_route_25 (open) |
+| Top detailed routing, DRC, LVS | clean | not finished at W = 16: 48,361 violations after the first iteration on the 33.75 um band (9,281 in the tile); 103,268 after the first iteration and 81,072 after the second on the 24.3 um band | top_route_31, top_route_25 (open) |
 | Top setup and hold, routed | ≥ 0 | not run at W = 16; -1,461.4 ps setup and -332.2 ps hold at W = 32 | top_signoff_2 (open) |
 | Clock insertion, skew | 595 ps, 100 ps | not measured flat at W = 16: tile pins 357.8 to 381.5 ps and top registers at a mean of 592.2 ps in the tree stage's estimate; 679.6 to 1,173.8 ps and 494.2 ps at W = 32 | top_route_18 tree stage, flow/metrics/insertion.tcl on top_signoff_1 (open) |
 | Flip-flops behind clock gates | ≥ 92% | 99.55% for the block at W = 32 | flow/metrics/gated_share.py, top_signoff_2 |
