@@ -160,3 +160,29 @@ Cut spacing     0      0      0      0      0      0      3,243  0
 Corner spacing  0      1      0      0      0      0      0      0
 Rect only       0      0      109    180    17     3      0      0
 =============== ====== ====== ====== ====== ====== ====== ====== ======
+
+5 Where the first iteration's violations lie
+============================================
+
+A third start, bounded to the first iteration (DETAILED_ROUTE_END_ITERATION
+= 0), ended it at the same 48,361 violations and wrote the router's
+report, which lists 39,551 entries. A count by region and by 20 x 10 um
+bin (a scratch script):
+
+========================================= ==========
+Region                                    Entries
+========================================= ==========
+band (y = 319.68 to 353.43 um)            25,773
+tile array, its channels, the strips      12,086
+SRAM row and pin channels                 1,692
+========================================= ==========
+
+The worst bins lie at the top of the band, under the mouths of the pin
+channels: x = 280 to 300 um and 320 to 340 um (the V macros' shared
+channel, 1,976 and 1,943), x = 120 to 140 um (the channel of dO 1 0,
+1,922 and 1,146 in the row above), and x = 200 to 220 um (L/D and V 0 0,
+1,288). The east column holds the next cluster, at x = 500 um, y = 120
+to 200 um, where the output FIFO and merge lanes sit at their pins
+(1,866, 936, 814 and 772). Neither the mouths nor the east column is
+sized for routing yet; they are where the next outline change starts.
+The database of this start is not the flow's result and is not kept.
