@@ -266,8 +266,8 @@ A job is run as follows.
    its take until its last packet, and only into a free back buffer pair.
 5. Take 512 output beats per score tile.
 6. Read STATUS. framing reads 1 if a packet accepted since framing was last
-   cleared had fill_last on the wrong beat. Clear framing, start_lost and
-   aborted by writing 1 to them.
+   cleared had fill_last on the wrong beat. Clear those of framing,
+   start_lost and aborted that read 1 by writing 1 to them.
 
 The next job's registers may be written while a job runs, and its start
 may be written as soon as STATUS.pending reads 0. A start written while
