@@ -205,7 +205,8 @@ cts-top: $(STAMPS)/top_cts.done
 $(STAMPS)/top_cts.hash: $(STAMPS)/top_place.hash FORCE
 	@$(STAMP) $@ $(STAMPS)/top_place.hash flow/abt_top/cts_pre.tcl flow/abt_top/cts_post.tcl \
 	  flow/abt_top/clock_htree.tcl flow/abt_top/clock_balance.tcl flow/abt_top/hold_fix.tcl \
-	  flow/abt_top/clock_leaf_recluster.tcl flow/abt_top/clock_gate_leaves.tcl flow/abt_top/clock_sram_chain.tcl
+	  flow/abt_top/clock_leaf_recluster.tcl flow/abt_top/clock_gate_leaves.tcl flow/abt_top/clock_sram_chain.tcl \
+	  flow/abt_top/clock_port_balance.tcl flow/abt_top/clock_port_registers.tcl
 
 $(STAMPS)/top_cts.done: $(STAMPS)/top_cts.hash $(STAMPS)/top_place.done
 	$(ORFS_TOP) clean_cts
@@ -220,7 +221,8 @@ route-top: $(STAMPS)/top_route.done
 # (5_1_grt_setup.odb) takes over an hour on the top.
 $(STAMPS)/top_grt_setup.hash: $(STAMPS)/top_cts.hash FORCE
 	@$(STAMP) $@ $(STAMPS)/top_cts.hash flow/abt_top/grt_pre.tcl flow/abt_top/global_route_congested.tcl \
-	  flow/abt_top/route.mk flow/abt_top/regions.tcl
+	  flow/abt_top/route.mk flow/abt_top/regions.tcl flow/abt_top/clock_port_balance.tcl \
+	  flow/abt_top/clock_port_registers.tcl
 
 # Global routing is the project's own stage, which keeps its result while
 # the top still overflows (flow/abt_top/global_route_congested.tcl).
@@ -232,7 +234,7 @@ $(STAMPS)/top_grt_setup.done: $(STAMPS)/top_grt_setup.hash $(STAMPS)/top_cts.don
 
 $(STAMPS)/top_grt.hash: $(STAMPS)/top_grt_setup.hash FORCE
 	@$(STAMP) $@ $(STAMPS)/top_grt_setup.hash flow/abt_top/global_route_hold.tcl flow/abt_top/hold_fix.tcl \
-	  flow/abt_top/hold_trim.tcl
+	  flow/abt_top/hold_trim.tcl flow/abt_top/clock_port_balance.tcl flow/abt_top/clock_port_registers.tcl
 
 $(STAMPS)/top_grt.done: $(STAMPS)/top_grt.hash $(STAMPS)/top_grt_setup.done
 	rm -f $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/route.guide \

@@ -255,15 +255,68 @@ foreach channel [list $channel_west $channel_east] pair [list [list $column0 $co
   }
 }
 # Each lockup latch between tiles is clocked from its launching tile's
-# leaf, which it joins before the leaves are balanced.
+# leaf. Hung on the leaf net itself, the latches lay up to a tile's width
+# from the leaf buffer and their clock pins slewed at 181.7 ps at TT
+# against the 60 ps limit (255 of 5,725 clock pins, run top_signoff_4).
+# The latches of each tile are therefore grouped by place, at most
+# lockup_span um across (half-perimeter), and each group gets a buffer of
+# its own at its centre, fed from the leaf net. The buffer clocks the
+# latch a buffer's delay after the tile pin, and the tile's own tree
+# clocks the launching register about 200 ps after that pin, so the
+# latch's hold margin stays.
+set lockup_cell BUFx4_ASAP7_75t_L
+set lockup_span 40.0
+proc abt_group_span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set lockup_tiles [dict create]
 foreach entry $::abt_tile_lockups {
   lassign $entry latch tile
+  dict lappend lockup_tiles $tile $latch
+}
+set lockup_buffers 0
+dict for {tile latches} $lockup_tiles {
   set leaf_net [[[$block findInst $tile] findITerm core_clk] getNet]
   if {$leaf_net eq "NULL"} {
-    utl::error FLW 37 "clock_htree: tile $tile has no leaf for lockup latch $latch"
+    utl::error FLW 37 "clock_htree: tile $tile has no leaf for its lockup latches"
   }
-  [[$block findInst $latch] findITerm CLK] connect $leaf_net
+  # Latches as {x y name} in um, sorted along x, then grouped greedily
+  set points {}
+  foreach latch $latches {
+    lassign [[[$block findInst $latch] findITerm CLK] getAvgXY] found x y
+    if {!$found} {
+      utl::error FLW 42 "clock_htree: lockup latch $latch has no placed clock pin"
+    }
+    lappend points [list [expr {$x / double($units)}] [expr {$y / double($units)}] $latch]
+  }
+  set groups {}
+  foreach point [lsort -real -index 0 $points] {
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set trial [concat [lindex $groups $index] [list $point]]
+      if {[abt_group_span $trial] <= $lockup_span} {
+        lset groups $index $trial
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $point]
+    }
+  }
+  foreach group $groups {
+    set x [abt_mean [lmap point $group {lindex $point 0}]]
+    set y [abt_mean [lmap point $group {lindex $point 1}]]
+    set net [abt_clock_buffer $lockup_cell clock_lockup[incr lockup_buffers] $leaf_net $x $y]
+    foreach point $group {
+      [[$block findInst [lindex $point 2]] findITerm CLK] connect $net
+    }
+  }
 }
+puts "clock_htree: $lockup_buffers lockup clock buffers"
 puts "clock_htree: [llength $::abt_tile_lockups] lockup latches on their tiles' leaves"
 set htree_loads [abt_loads $htree_net]
 abt_chain clock_htree_delay $tap_net $htree_loads 1 $channel_middle [expr {$spine_y - 4.0}] -1.5

@@ -136,6 +136,20 @@ source $::env(ABT_ROOT)/flow/abt_top/wire_rc.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Clock-pin slew and port registers' leaves
+# ----------------------------------------------------------------------------
+
+# Tree drivers whose clock pins slew over 75 ps at SS (about 50 ps at TT)
+# are sized up, and the leaves of the port registers are then moved
+# towards the registers' mean (clock_port_balance.tcl). The global-routing
+# stage does the same again on the route's parasitics.
+source $::env(ABT_ROOT)/flow/abt_top/clock_port_balance.tcl
+abt_clock_slew_fix 75.0 4 {} {estimate_parasitics -placement}
+abt_port_balance core_clk 20.0 4 {} {estimate_parasitics -placement}
+detailed_placement
+estimate_parasitics -placement
+
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 report_worst_slack -max -digits 1

@@ -70,6 +70,19 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   set clock_gates [abt_held_clock_gates]
   set_dont_touch $clock_gates
 
+  # The port registers' leaves and the clock drivers' sizes, balanced on
+  # placement parasitics in the tree stage, are balanced again on the
+  # route's before any repair (clock_port_balance.tcl)
+  source $::env(ABT_ROOT)/flow/abt_top/clock_port_balance.tcl
+  set abt_round_begin {global_route -start_incremental}
+  set abt_round_end "detailed_placement
+    global_route -end_incremental $incremental_args
+    estimate_parasitics -global_routing"
+  abt_clock_slew_fix 75.0 2 $abt_round_begin $abt_round_end
+  abt_port_balance core_clk 20.0 3 $abt_round_begin $abt_round_end
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+
   repair_design_helper
   log_cmd global_route -start_incremental
   log_cmd detailed_placement

@@ -124,6 +124,29 @@ proc abt_legalize_new {before label} {
   puts [format "global_route_hold: %d locked cells moved, %.1f um in all" $moved [expr {$distance / 1000.0}]]
 }
 
+# ----------------------------------------------------------------------------
+# Clock-pin slew and port registers' leaves on the route
+# ----------------------------------------------------------------------------
+
+# The tree stage balanced the port registers' leaves on placement
+# parasitics. Routed, the fill port's registers spread from 133 ps early
+# to 85 ps late at SS (run top_signoff_4), so the same steps run again on
+# the global route's parasitics, each round with an incremental route
+# and only its new or resized cells legalized (clock_port_balance.tcl).
+source $::env(ABT_ROOT)/flow/abt_top/clock_port_balance.tcl
+set abt_round_begin {
+  set ::abt_round_cells [abt_placed_names]
+  global_route -start_incremental
+}
+set abt_round_end {
+  abt_legalize_new $::abt_round_cells "clock balance round"
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+abt_clock_slew_fix 75.0 3 $abt_round_begin $abt_round_end
+abt_port_balance core_clk 20.0 3 $abt_round_begin $abt_round_end
+abt_report_slack
+
 set before [abt_placed_names]
 source $::env(ABT_ROOT)/flow/abt_top/hold_fix.tcl
 set inserted [abt_hold_fix $::env(HOLD_SLACK_MARGIN) -global_routing 1]

@@ -15,6 +15,13 @@ read_sdc $::env(ABT_TOP_FLOW_SDC)
 # repair (run top_cts_5), so it joins here.
 set_max_transition 320 [current_design]
 
+# Repaired to 320 ps on global-routing parasitics, 150 pins came out over
+# it at SS after detailed routing and sign-off's extraction (the worst
+# 415.6 ps, a weak inverter's long net to a tile pin), and the output
+# FIFO's leaf clock gates' SE pins at 388 ps at TT (run top_signoff_4).
+# repair_design therefore keeps 20% under the limit in this stage.
+set ::env(SLEW_MARGIN) 20
+
 # The platform keeps a quarter of every layer back for pin access. M2 to
 # M4 carry the cells' and the SRAMs' pins, so they keep the platform's
 # share. With 0.15 on M2, 0.10 on M3 and 0.05 above, the global route ended
