@@ -49,12 +49,25 @@ proc abt_clock_input {inst} {
   return ""
 }
 
+# The next index whose net and buffer names are free: a later stage
+# starts its count at 0 again, on a database that holds the earlier
+# stages' cells
+proc abt_free_index {counter prefix} {
+  set block [ord::get_db_block]
+  while 1 {
+    set index [incr $counter]
+    if {[$block findNet $prefix$index] eq "NULL" && [$block findInst ${prefix}${index}_buffer] eq "NULL"} {
+      return $index
+    }
+  }
+}
+
 proc abt_port_delay_before {inst} {
   set block [ord::get_db_block]
   set input [abt_clock_input $inst]
   set net [$input getNet]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  set index [incr ::abt_port_delays]
+  set index [abt_free_index ::abt_port_delays clock_port_delay]
   set buffer [odb::dbInst_create $block $master clock_port_delay${index}_buffer]
   set output [odb::dbNet_create $block clock_port_delay$index]
   $output setSigType CLOCK
@@ -84,7 +97,7 @@ proc abt_port_advance {inst} {
   }
   set upstream [[$buffer findITerm A] getNet]
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  set index [incr ::abt_port_advances]
+  set index [abt_free_index ::abt_port_advances clock_port_advance]
   set copy [odb::dbInst_create $block $master clock_port_advance${index}_buffer]
   set output [odb::dbNet_create $block clock_port_advance$index]
   $output setSigType CLOCK
@@ -139,8 +152,9 @@ proc abt_port_rehome {offsets target reach} {
   set units [$block getDbUnitsPerMicron]
   set leaves [dict create]
   dict for {register offset} $offsets {
-    set iterm [sta::sta_to_db_pin [get_pins $register/CLK]]
-    dict lappend leaves [[$iterm getNet] getName] [list $iterm $offset]
+    set net [abt_register_clock_net $register]
+    if {$net eq ""} continue
+    dict lappend leaves [$net getName] [list [sta::sta_to_db_pin [get_pins $register/CLK]] $offset]
   }
   # Candidate leaves by domain: {net x y}
   set candidates [dict create]
@@ -189,6 +203,27 @@ proc abt_port_rehome {offsets target reach} {
   return $moved
 }
 
+# The database net on a register's clock pin, or "" with the reason
+# printed
+proc abt_register_clock_net {register} {
+  set pins [get_pins -quiet $register/CLK]
+  if {[llength $pins] != 1} {
+    puts "clock_port_balance: $register/CLK names [llength $pins] pins"
+    return ""
+  }
+  set iterm [sta::sta_to_db_pin [lindex $pins 0]]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    puts "clock_port_balance: $register/CLK has no database pin"
+    return ""
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    puts "clock_port_balance: $register/CLK is on no net"
+    return ""
+  }
+  return $net
+}
+
 proc abt_port_balance {clock target rounds begin end} {
   set block [ord::get_db_block]
   set registers [abt_port_registers $clock]
@@ -210,15 +245,28 @@ proc abt_port_balance {clock target rounds begin end} {
     lassign [abt_port_offsets $clock SS $registers] mean offsets
     # Offsets of the port registers on each clock net
     set nets [dict create]
+    set unmatched 0
     dict for {register offset} $offsets {
-      set net [[sta::sta_to_db_pin [get_pins $register/CLK]] getNet]
+      set net [abt_register_clock_net $register]
+      if {$net eq ""} {
+        incr unmatched
+        continue
+      }
       dict lappend nets [$net getName] $offset
+    }
+    if {$unmatched > 0} {
+      puts "clock_port_balance: round $round, $unmatched port registers without a clock net in the database, left as they are"
     }
     set early {}
     set late {}
     dict for {name values} $nets {
       set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
-      set driver [abt_clock_net_driver [$block findNet $name]]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        puts "clock_port_balance: no net $name in the database, left as it is"
+        continue
+      }
+      set driver [abt_clock_net_driver $net]
       if {$driver eq "" || [abt_clock_input [$driver getInst]] eq ""} {
         continue
       }
@@ -309,7 +357,12 @@ proc abt_clock_slew_fix {limit rounds begin end} {
       set slew [get_property $pin slew_max]
       if {$slew eq "" || $slew <= $limit} continue
       incr over
-      set driver [abt_clock_net_driver [[sta::sta_to_db_pin $pin] getNet]]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        puts "clock_port_balance: [get_full_name $pin] has no database net"
+        continue
+      }
+      set driver [abt_clock_net_driver [$iterm getNet]]
       if {$driver ne ""} {
         dict set drivers [[$driver getInst] getName] 1
       }
