@@ -321,7 +321,11 @@ proc abt_port_balance {clock target rounds begin end} {
 # clock gates of the output FIFO, whose CLK pins load the tree builder's
 # small buffers more than the buffers that they replaced
 # (clock_gate_leaves.tcl). Each tree cell that drives a clock pin over
-# limit ps at the slow corner is sized up one step at a time.
+# limit ps at the slow corner is sized up one step at a time, and split
+# in two at its largest size. At TT in run top_signoff_4, beside the
+# lockup latches, 86 clock pins of the output FIFO's head registers, 45
+# of its entries and 72 of the broadcast's t registers were over 60 ps,
+# most of them on leaf gates at ICGx5 and on BUFx24 repeaters.
 set ::abt_clock_sizes {
   BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   BUFx24_ASAP7_75t_L
@@ -346,6 +350,66 @@ proc abt_next_size {master} {
     return ""
   }
   return $next
+}
+
+# A driver at the largest size is split: a copy of it, on the same input
+# (and, for a clock gate, the same enable and test enable), takes the half
+# of its sinks that lies on one side of their median along the wider
+# spread, and stands at their centre. Returns 1 on a split.
+proc abt_clock_split {inst} {
+  set block [ord::get_db_block]
+  set output [[lindex [lmap iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {set iterm} else continue
+  }] 0] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+  }
+  if {[llength $sinks] < 4} {
+    return 0
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                  >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+
+  set index [abt_free_index ::abt_clock_splits clock_split]
+  set copy [odb::dbInst_create $block [$inst getMaster] clock_split${index}_buffer]
+  set net [odb::dbNet_create $block clock_split$index]
+  $net setSigType CLOCK
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    foreach pin {CLK ENA SE} {
+      set source [[$inst findITerm $pin] getNet]
+      if {$source ne "NULL"} {
+        [$copy findITerm $pin] connect $source
+      }
+    }
+    [$copy findITerm GCLK] connect $net
+  } else {
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach sink $moved {
+    lassign $sink x y iterm
+    $iterm disconnect
+    $iterm connect $net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $moved]
+  $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $copy setPlacementStatus PLACED
+  return 1
 }
 
 proc abt_clock_slew_fix {limit rounds begin end} {
@@ -377,7 +441,12 @@ proc abt_clock_slew_fix {limit rounds begin end} {
       set inst [$block findInst $name]
       set next [abt_next_size [[$inst getMaster] getName]]
       if {$next eq ""} {
-        puts "clock_port_balance: $name ([[$inst getMaster] getName]) has no larger size"
+        if {[abt_clock_split $inst]} {
+          puts "clock_port_balance: $name ([[$inst getMaster] getName]) at its largest size, split"
+          incr resized
+        } else {
+          puts "clock_port_balance: $name ([[$inst getMaster] getName]) has no larger size and too few sinks to split"
+        }
         continue
       }
       $inst swapMaster [[ord::get_db] findMaster $next]
