@@ -16,11 +16,19 @@
 #   - more than target early: a delay buffer goes in front of the net's
 #     driver (the leaf buffer or leaf clock gate), so the whole leaf moves
 #     later by one buffer;
-#   - more than target late, once for each leaf: the driver gets a buffer
-#     of its own from the net in front of the buffer that feeds it, in
-#     place of that buffer's shared net and wire (moving the driver itself
-#     up a level loaded the upper net, and its other leaves came later by
-#     up to 20 ps).
+#   - more than target late: a subtree whose port registers are all
+#     late (the output FIFO's head gate tree, 30 to 50 ps late in trials
+#     on placement parasitics) has its top cell's input moved up past the
+#     buffer that feeds it; a late leaf's driver is then sized up one
+#     step, where it can be. Two ways of moving a late leaf earlier were tried and left
+#     out: its driver's input moved up past the buffer that feeds it, and
+#     a buffer of its own from that level, beside the feeding buffer. Both
+#     load the upper net, whose other leaves then come later, as a lift
+#     would for a single leaf: on the
+#     global route of the trial after top_cts_31 the port registers went
+#     from -11.4..+41.5 ps at SS to -22.1..+54.4 ps, 157 over 41.7 ps.
+# A round that leaves the worst offset more than 2 ps worse ends the
+# balancing.
 # Each round edits every such leaf once and measures again. The caller
 # passes the commands that open and close a round's edits: on placement,
 # nothing and estimate_parasitics; on a global route, an incremental
@@ -79,12 +87,127 @@ proc abt_port_delay_before {inst} {
   $buffer setPlacementStatus PLACED
 }
 
-# Gives inst a buffer of its own from the net in front of the buffer that
-# feeds it, placed beside that buffer, in place of the shared net with
-# its wire to the other leaves; returns 0 where the feeding cell is no
-# plain buffer
-proc abt_port_advance {inst} {
+# The tree cells above a clock net, nearest first, up to the port
+proc abt_clock_ancestors {net} {
+  set found {}
+  while {[llength $found] < 64} {
+    set driver [abt_clock_net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [abt_clock_input $inst]
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      break
+    }
+    lappend found $inst
+    set net [$input getNet]
+  }
+  return $found
+}
+
+# The subtrees whose port registers are all more than target late: a
+# tree cell above a late leaf whose port registers below it all lie over
+# target, and whose own parent's do not. Such a cell's input moves up
+# past the buffer that feeds it (abt_port_lift), so the whole subtree
+# comes earlier by that buffer. Returns the number of cells lifted.
+proc abt_port_late_subtrees {clock offsets target {max_registers 400}} {
+  set lowest [dict create]
+  set parent [dict create]
+  dict for {register offset} $offsets {
+    set net [abt_register_clock_net $register]
+    if {$net eq ""} continue
+    set previous ""
+    foreach inst [abt_clock_ancestors $net] {
+      set name [$inst getName]
+      if {![dict exists $lowest $name] || $offset < [dict get $lowest $name]} {
+        dict set lowest $name $offset
+      }
+      if {$previous ne ""} {
+        dict set parent $previous $name
+      }
+      set previous $name
+    }
+  }
+  # Registers of any kind below each of those cells: a lift moves them
+  # all, and the mean with them, so only subtrees mostly of port
+  # registers and of at most max_registers are lifted
+  set ports_below [dict create]
+  dict for {register offset} $offsets {
+    set net [abt_register_clock_net $register]
+    if {$net eq ""} continue
+    foreach inst [abt_clock_ancestors $net] {
+      dict incr ports_below [$inst getName]
+    }
+  }
+  set all_below [dict create]
+  lassign [::clock_arrival::measure $clock] clock_name pins means
+  foreach pin [dict keys $pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    foreach inst [abt_clock_ancestors [$iterm getNet]] {
+      if {[dict exists $lowest [$inst getName]]} {
+        dict incr all_below [$inst getName]
+      }
+    }
+  }
+  set liftable [dict create]
+  dict for {name low} $lowest {
+    set ports [dict get $ports_below $name]
+    set all [expr {[dict exists $all_below $name] ? [dict get $all_below $name] : $ports}]
+    if {$low > $target && $all <= $max_registers && 2 * $ports >= $all} {
+      dict set liftable $name 1
+    }
+  }
+  set lifted 0
   set block [ord::get_db_block]
+  dict for {name low} $lowest {
+    if {![dict exists $liftable $name]} continue
+    # Once a call: a second lift of the same cell climbed past a buffer of
+    # the upper tree, whose other loads then came later, and the mean
+    # with them (23 ps in a trial on placement parasitics)
+    if {[dict exists $::abt_lifted $name]} continue
+    if {[dict exists $parent $name] && [dict exists $liftable [dict get $parent $name]]} continue
+    set inst [$block findInst $name]
+    # A delay buffer of an earlier round that overshot is taken out
+    if {[string match clock_port_delay*_buffer $name]} {
+      abt_port_unbuffer $inst
+      incr lifted
+      puts [format "clock_port_balance: subtree below %s all over %.1f ps late (the earliest %+.1f ps), delay buffer taken out" \
+        $name $target $low]
+      continue
+    }
+    if {[abt_port_lift $inst]} {
+      dict set ::abt_lifted $name 1
+      incr lifted
+      puts [format "clock_port_balance: subtree below %s all over %.1f ps late (the earliest %+.1f ps), lifted a level" \
+        $name $target $low]
+    } else {
+      puts [format "clock_port_balance: subtree below %s all over %.1f ps late (the earliest %+.1f ps), no buffer to lift past" \
+        $name $target $low]
+    }
+  }
+  return $lifted
+}
+
+# Takes a buffer out, its loads joined to its input net
+proc abt_port_unbuffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Moves inst's clock input to the net in front of the buffer that feeds
+# it; a buffer left without loads goes. Returns 0 where the feeding cell
+# is no plain buffer.
+proc abt_port_lift {inst} {
   set input [abt_clock_input $inst]
   set net [$input getNet]
   set feeding [abt_clock_net_driver $net]
@@ -96,18 +219,11 @@ proc abt_port_advance {inst} {
     return 0
   }
   set upstream [[$buffer findITerm A] getNet]
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  set index [abt_free_index ::abt_port_advances clock_port_advance]
-  set copy [odb::dbInst_create $block $master clock_port_advance${index}_buffer]
-  set output [odb::dbNet_create $block clock_port_advance$index]
-  $output setSigType CLOCK
+  if {$upstream eq "NULL"} {
+    return 0
+  }
   $input disconnect
-  [$copy findITerm A] connect $upstream
-  [$copy findITerm Y] connect $output
-  $input connect $output
-  $copy setLocation {*}[$buffer getLocation]
-  $copy setPlacementStatus PLACED
-  # A buffer left without loads goes
+  $input connect $upstream
   set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -230,18 +346,23 @@ proc abt_port_balance {clock target rounds begin end} {
   if {[llength $registers] == 0} {
     utl::error FLW 45 "clock_port_balance: no register on a port path of $clock"
   }
-  foreach counter {::abt_port_delays ::abt_port_advances} {
-    if {![info exists $counter]} {
-      set $counter 0
-    }
+  if {![info exists ::abt_port_delays]} {
+    set ::abt_port_delays 0
   }
-  # A leaf is advanced once: its copy buffer is already fed from the level
-  # above, and a second step would load the tree's upper nets
-  set advanced_leaves [dict create]
+  set last_worst ""
+  set worst ""
+  set offsets {}
+  set ::abt_lifted [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
+    set worst 0.0
     foreach corner {SS FF} {
-      abt_report_port_offsets $clock $corner $registers
+      set worst [tcl::mathfunc::max $worst [abt_report_port_offsets $clock $corner $registers]]
     }
+    if {$last_worst ne "" && $worst > $last_worst + 2.0} {
+      puts [format "clock_port_balance: round %d, worst offset %.1f ps after %.1f ps, balancing ends" $round $worst $last_worst]
+      return
+    }
+    set last_worst $worst
     lassign [abt_port_offsets $clock SS $registers] mean offsets
     # Offsets of the port registers on each clock net
     set nets [dict create]
@@ -272,7 +393,7 @@ proc abt_port_balance {clock target rounds begin end} {
       }
       if {$middle < -$target} {
         lappend early [$driver getInst]
-      } elseif {$middle > $target && ![dict exists $advanced_leaves $name]} {
+      } elseif {$middle > $target} {
         lappend late [list [$driver getInst] $name $middle]
       }
     }
@@ -289,19 +410,23 @@ proc abt_port_balance {clock target rounds begin end} {
     foreach inst $early {
       abt_port_delay_before $inst
     }
-    set advanced 0
+    # Whole subtrees late first, then single late leaves
+    set lifted [abt_port_late_subtrees $clock $offsets $target]
+    set sized 0
     foreach entry $late {
       lassign $entry inst name middle
-      if {[abt_port_advance $inst]} {
-        dict set advanced_leaves $name 1
-        incr advanced
+      set next [abt_next_size [[$inst getMaster] getName]]
+      if {$next ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $next]
+        incr sized
+        puts [format "clock_port_balance: %s %.1f ps late, %s sized up to %s" $name $middle [$inst getName] $next]
       } else {
-        puts [format "clock_port_balance: %s is %.1f ps late and has no buffer in front of its driver" $name $middle]
+        puts [format "clock_port_balance: %s %.1f ps late, %s at its largest size" $name $middle [$inst getName]]
       }
     }
-    puts "clock_port_balance: round $round, [llength $early] early leaves delayed, $advanced of [llength $late] late leaves advanced"
+    puts "clock_port_balance: round $round, [llength $early] early leaves delayed, $lifted late subtrees lifted, $sized of [llength $late] late leaves' drivers sized up"
     uplevel #0 $end
-    if {[llength $early] == 0 && $advanced == 0} {
+    if {[llength $early] == 0 && $sized == 0 && $lifted == 0} {
       break
     }
   }
