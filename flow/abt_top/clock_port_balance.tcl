@@ -70,6 +70,33 @@ proc abt_free_index {counter prefix} {
   }
 }
 
+# Moves an instance's clock input pin to another net. A clock gate that
+# the stage holds with dont_touch (abt_held_clock_gates) is released for
+# the move and held again.
+proc abt_clock_swap {inst master} {
+  set held [$inst isDoNotTouch]
+  if {$held} {
+    $inst setDoNotTouch 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  if {$held} {
+    $inst setDoNotTouch 1
+  }
+}
+
+proc abt_clock_reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  if {$held} {
+    $inst setDoNotTouch 0
+  }
+  $iterm disconnect
+  $iterm connect $net
+  if {$held} {
+    $inst setDoNotTouch 1
+  }
+}
+
 proc abt_port_delay_before {inst} {
   set block [ord::get_db_block]
   set input [abt_clock_input $inst]
@@ -79,10 +106,9 @@ proc abt_port_delay_before {inst} {
   set buffer [odb::dbInst_create $block $master clock_port_delay${index}_buffer]
   set output [odb::dbNet_create $block clock_port_delay$index]
   $output setSigType CLOCK
-  $input disconnect
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
-  $input connect $output
+  abt_clock_reconnect $input $output
   $buffer setLocation {*}[$inst getLocation]
   $buffer setPlacementStatus PLACED
 }
@@ -177,13 +203,13 @@ proc abt_port_late_subtrees {clock offsets target {max_registers 400}} {
         $name $target $low]
       continue
     }
-    if {[abt_port_lift $inst]} {
+    if {[abt_port_lift $inst $low]} {
       dict set ::abt_lifted $name 1
       incr lifted
       puts [format "clock_port_balance: subtree below %s all over %.1f ps late (the earliest %+.1f ps), lifted a level" \
         $name $target $low]
     } else {
-      puts [format "clock_port_balance: subtree below %s all over %.1f ps late (the earliest %+.1f ps), no buffer to lift past" \
+      puts [format "clock_port_balance: subtree below %s all over %.1f ps late (the earliest %+.1f ps), no buffer above it to lift past within that" \
         $name $target $low]
     }
   }
@@ -196,43 +222,82 @@ proc abt_port_unbuffer {inst} {
   set output [[$inst findITerm Y] getNet]
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
+      abt_clock_reconnect $iterm $input
     }
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
 }
 
-# Moves inst's clock input to the net in front of the buffer that feeds
-# it; a buffer left without loads goes. Returns 0 where the feeding cell
-# is no plain buffer.
-proc abt_port_lift {inst} {
+# Latest arrival at a database pin, in ps, or "" where the timer has none
+proc abt_pin_arrival {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] != 1} {
+    return ""
+  }
+  set value [get_property [lindex $pins 0] arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    return ""
+  }
+  return $value
+}
+
+# Moves inst's clock input up the tree past the buffers that feed it, as
+# far as their delays add up to at most amount ps (the first buffer up to
+# 15 ps more); a buffer left without loads goes. Returns 0 where the
+# feeding cell is no plain buffer or the first step is too long.
+proc abt_port_lift {inst {amount 0.0}} {
   set input [abt_clock_input $inst]
+  set here [abt_pin_arrival $input]
   set net [$input getNet]
-  set feeding [abt_clock_net_driver $net]
-  if {$feeding eq ""} {
-    return 0
-  }
-  set buffer [$feeding getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} {
-    return 0
-  }
-  set upstream [[$buffer findITerm A] getNet]
-  if {$upstream eq "NULL"} {
-    return 0
-  }
-  $input disconnect
-  $input connect $upstream
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
+  set chosen ""
+  set gained 0.0
+  while 1 {
+    set feeding [abt_clock_net_driver $net]
+    if {$feeding eq ""} break
+    set buffer [$feeding getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} break
+    set upstream [[$buffer findITerm A] getNet]
+    if {$upstream eq "NULL"} break
+    set there [abt_pin_arrival [$buffer findITerm A]]
+    if {$here eq "" || $there eq ""} {
+      set step 0.0
+    } else {
+      set step [expr {$here - $there}]
     }
+    # A first step far over the amount would overshoot: a trial lifted a
+    # subtree 128 ps for 12 ps of lateness, and its registers and the
+    # upper net's other loads moved the mean by 26 ps
+    if {$step > $amount + ($chosen eq "" ? 15.0 : 0.0)} break
+    set chosen $upstream
+    set gained $step
+    set net $upstream
   }
-  if {$loads == 0} {
+  if {$chosen eq ""} {
+    return 0
+  }
+  set old [$input getNet]
+  abt_clock_reconnect $input $chosen
+  puts [format "clock_port_balance: %s moved up to %s, %.1f ps earlier before new wire" \
+    [$inst getName] [$chosen getName] $gained]
+  # Buffers of the chain that now drive nothing go, from the bottom up
+  set net $old
+  while {$net ne $chosen} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0} break
+    set feeding [abt_clock_net_driver $net]
+    if {$feeding eq ""} break
+    set buffer [$feeding getInst]
+    set next [[$buffer findITerm A] getNet]
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
+    set net $next
   }
   return 1
 }
@@ -309,8 +374,7 @@ proc abt_port_rehome {offsets target reach} {
           [[$iterm getInst] getName] $offset $reach]
         continue
       }
-      $iterm disconnect
-      $iterm connect $best
+      abt_clock_reconnect $iterm $best
       incr moved
       puts [format "clock_port_balance: %s at %+.1f ps moved to %s, %.1f um away" \
         [[$iterm getInst] getName] $offset [$best getName] [expr {$best_distance / double($units)}]]
@@ -417,7 +481,7 @@ proc abt_port_balance {clock target rounds begin end} {
       lassign $entry inst name middle
       set next [abt_next_size [[$inst getMaster] getName]]
       if {$next ne ""} {
-        $inst swapMaster [[ord::get_db] findMaster $next]
+        abt_clock_swap $inst $next
         incr sized
         puts [format "clock_port_balance: %s %.1f ps late, %s sized up to %s" $name $middle [$inst getName] $next]
       } else {
@@ -526,8 +590,7 @@ proc abt_clock_split {inst} {
   set sum_y 0
   foreach sink $moved {
     lassign $sink x y iterm
-    $iterm disconnect
-    $iterm connect $net
+    abt_clock_reconnect $iterm $net
     incr sum_x $x
     incr sum_y $y
   }
@@ -574,7 +637,7 @@ proc abt_clock_slew_fix {limit rounds begin end} {
         }
         continue
       }
-      $inst swapMaster [[ord::get_db] findMaster $next]
+      abt_clock_swap $inst $next
       incr resized
     }
     puts "clock_port_balance: slew round $round, $resized drivers sized up"
