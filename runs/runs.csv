@@ -128,3 +128,8 @@ top_route_34,6_final: final stage's Vt swaps (1922 for setup and 265 for hold; f
 top_signoff_3,whole sign-off of top_route_34: SIGNOFF FAIL (21 passed; lvs and exceptions and record failed; routing ir drc slack clocks electrical open; static drop 5.89% VDD 21.83% VSS),-112.5,,-34.4,,3,
 top_route_35,5_2_route and 6_final again with the trunk rule at the default width on M6 and M7 (20872 4895 3693 195 29 13 9 9 0 violations; 48 min 55 s on 14 threads; 1912 and 254 Vt swaps),-96.5,,-45.1,,0,
 top_signoff_4,whole sign-off of top_route_35 with --record: SIGNOFF FAIL (22 passed; routing and drc clean but for their stale pending rows; ir slack clocks electrical exceptions open),-113.5,,-34.5,,0,
+top_place_26,placement with the row-channel supply pairs of commit 26bfd60,4.2,0.0,,,,
+top_cts_30,tree stage with the first port-register balance (a late leaf given a buffer of its own from the level above) and lockup latch buffers; port registers -20.0..+25.6 ps at SS on placement parasitics,-11.8,-199.7,-2.3,,,
+top_cts_31,tree stage as top_cts_30 with far registers moved only over 30 ps; its global-routing stage was ended by hand after the balance took the port registers from -11.4..+41.5 ps to -22.1..+54.4 ps at SS,-12.4,-208.6,-2.3,,,
+top_cts_32,tree stage with late subtrees lifted one level; its global-routing stage stopped with ODB-0370 on a held gate (t gate tree 70 to 93 ps late on the route),-12.1,-195.7,-3.5,,,
+top_cts_33,tree stage of commit 81fa67e (late subtrees climb by their lateness; 335 hold buffers); port registers -19.3..+33.8 ps at SS,-14.0,-204.4,-2.6,,,

@@ -72,11 +72,17 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
 
   # The port registers' leaves and the clock drivers' sizes, balanced on
   # placement parasitics in the tree stage, are balanced again on the
-  # route's before any repair (clock_port_balance.tcl)
+  # route's before any repair (clock_port_balance.tcl). Each round ends
+  # with placement parasitics and then the route's again: after an
+  # incremental route around odb edits, repair_design stopped with EST-0104
+  # (inconsistent parasitics state; the trial after top_cts_33, and on the
+  # tile's tree-stage database), and the estimate from placement first
+  # cleared it there.
   source $::env(ABT_ROOT)/flow/abt_top/clock_port_balance.tcl
   set abt_round_begin {global_route -start_incremental}
   set abt_round_end "detailed_placement
     global_route -end_incremental $incremental_args
+    estimate_parasitics -placement
     estimate_parasitics -global_routing"
   abt_clock_slew_fix 75.0 2 $abt_round_begin $abt_round_end
   abt_port_balance core_clk 20.0 3 $abt_round_begin $abt_round_end

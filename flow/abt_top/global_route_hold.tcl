@@ -51,35 +51,6 @@ proc abt_report_slack {} {
   report_tns -digits 1
 }
 
-log_cmd pin_access
-abt_global_route congestion_hold_before.rpt
-set_propagated_clock [all_clocks]
-abt_report_slack
-
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-source $::env(ABT_ROOT)/flow/abt_top/clock_gate_leaves.tcl
-set clock_gates [abt_held_clock_gates]
-set_dont_touch $clock_gates
-
-# ----------------------------------------------------------------------------
-# Hold buffers that setup paths carry without need
-# ----------------------------------------------------------------------------
-
-# The tree stage's hold buffers were sized on placement parasitics; on the
-# route some of them hold paths far over the margin while setup misses
-# (hold_trim.tcl). They are taken out first, with the route incremental.
-source $::env(ABT_ROOT)/flow/abt_top/hold_trim.tcl
-log_cmd global_route -start_incremental
-abt_hold_trim $::env(HOLD_SLACK_MARGIN)
-log_cmd global_route -end_incremental -allow_congestion
-abt_report_slack
-
-# ----------------------------------------------------------------------------
-# Hold buffers, legalized alone
-# ----------------------------------------------------------------------------
-
 # The cells that stand before a change are known by name, so that all of
 # them, and only they, are locked while the new cells are legalized.
 proc abt_placed_names {} {
@@ -124,28 +95,62 @@ proc abt_legalize_new {before label} {
   puts [format "global_route_hold: %d locked cells moved, %.1f um in all" $moved [expr {$distance / 1000.0}]]
 }
 
+log_cmd pin_access
+abt_global_route congestion_hold_before.rpt
+set_propagated_clock [all_clocks]
+abt_report_slack
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+source $::env(ABT_ROOT)/flow/abt_top/clock_gate_leaves.tcl
+set clock_gates [abt_held_clock_gates]
+set_dont_touch $clock_gates
+
 # ----------------------------------------------------------------------------
 # Clock-pin slew and port registers' leaves on the route
 # ----------------------------------------------------------------------------
 
 # The tree stage balanced the port registers' leaves on placement
 # parasitics. Routed, the fill port's registers spread from 133 ps early
-# to 85 ps late at SS (run top_signoff_4), so the same steps run again on
-# the global route's parasitics, each round with an incremental route
-# and only its new or resized cells legalized (clock_port_balance.tcl).
+# to 85 ps late at SS (run top_signoff_4), and in trials the global route
+# found the t gate's tree 70 to 93 ps late or the dO leaves 30 to 36 ps
+# late, so the same steps run again on the global route's parasitics,
+# each round with an incremental route and only its new or resized cells
+# legalized (clock_port_balance.tcl), before the hold steps.
 source $::env(ABT_ROOT)/flow/abt_top/clock_port_balance.tcl
 set abt_round_begin {
   set ::abt_round_cells [abt_placed_names]
   global_route -start_incremental
 }
+# Each round ends with placement parasitics and then the route's again,
+# as in the setup stage (global_route_congested.tcl, EST-0104)
 set abt_round_end {
   abt_legalize_new $::abt_round_cells "clock balance round"
   global_route -end_incremental -allow_congestion
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
 }
 abt_clock_slew_fix 75.0 3 $abt_round_begin $abt_round_end
 abt_port_balance core_clk 20.0 3 $abt_round_begin $abt_round_end
 abt_report_slack
+
+# ----------------------------------------------------------------------------
+# Hold buffers that setup paths carry without need
+# ----------------------------------------------------------------------------
+
+# The tree stage's hold buffers were sized on placement parasitics; on the
+# route some of them hold paths far over the margin while setup misses
+# (hold_trim.tcl). They are taken out first, with the route incremental.
+source $::env(ABT_ROOT)/flow/abt_top/hold_trim.tcl
+log_cmd global_route -start_incremental
+abt_hold_trim $::env(HOLD_SLACK_MARGIN)
+log_cmd global_route -end_incremental -allow_congestion
+abt_report_slack
+
+# ----------------------------------------------------------------------------
+# Hold buffers, legalized alone
+# ----------------------------------------------------------------------------
 
 set before [abt_placed_names]
 source $::env(ABT_ROOT)/flow/abt_top/hold_fix.tcl
