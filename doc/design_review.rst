@@ -21,8 +21,8 @@ V2 come from a review of the revision that followed the first full pass
 are the findings of the review of the first full pass, D16 a finding of
 the W = 16 top's tree stage, D17 to D19 findings of its routing stage,
 D20 a finding of the tree stage on the band of D19, D21 to D23
-findings of detailed routing on that band, and D24 a finding of the first
-sign-off run of the routed W = 16 top.
+findings of detailed routing on that band, and D24 and D25 findings of
+the first sign-off runs of the routed W = 16 top.
 
 2 Findings
 ==========
@@ -261,4 +261,18 @@ D24  high     pdn_trim.tcl (row D22) cut every supply      pdn.tcl sets the M6 p
               240.216 to 240.504 um reached into tile row
               1 and was cut, and no other lies inside the
               channel.
+D25  high     Sign-off of the routed top failed port skew: The tree stage and both global-routing       Tree stage top_cts_33: port registers -19.3
+              the fill port's registers lay 133 ps early   stages measure the 1,311 port registers with to +33.8 ps at SS and -20.6 to +22.9 ps at
+              to 85 ps late against the registers' mean at the SDC's own mean and move their leaves     FF, 335 hold buffers. Routing stage and
+              SS (277 of 1,311 over 41.7 ps), which also   towards it: a delay buffer before an early   sign-off: runs/top_route_36.rst. Trials
+              made the fill_data setup (-113.5 ps) and     leaf, a late subtree's top lifted up the     top_cts_30 to 32 show the ways that failed
+              hold (-34.5 ps) misses; 255 clock pins       tree by its lateness, a late leaf's driver   (a late leaf given a buffer from the level
+              slewed over 60 ps at TT, at the lockup       sized up, a far register moved to a nearby   above; a lift into a held gate).
+              latches between tiles (181.7 ps, hung on the leaf of its gate (clock_port_balance.tcl).
+              tiles' leaf nets), the output FIFO's head    Tree drivers whose clock pins slew over 75
+              and entry registers and the broadcast's t    ps at SS are sized up, and split at their
+              registers (top_signoff_4). The tree stage's  largest size. The lockup latches get 12
+              M5 estimate had the port registers' leaves   buffers of their own (clock_htree.tcl).
+              level; the global route found trees 30 to 93
+              ps late.
 ==== ======== ============================================ ============================================ ============================================

@@ -89,7 +89,14 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 
+  # repair_design inserts no clock gate and leaves clock nets alone, so
+  # the held gates are released for it: with the 20% slew margin
+  # (grt_pre.tcl) it must buffer the enable net of the fill port's V gate,
+  # and a held load pin stopped it with RSZ-3006 (the trial after
+  # top_cts_33)
+  unset_dont_touch $clock_gates
   repair_design_helper
+  set_dont_touch $clock_gates
   log_cmd global_route -start_incremental
   log_cmd detailed_placement
   log_cmd global_route -end_incremental {*}$incremental_args \

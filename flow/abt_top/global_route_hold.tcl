@@ -176,7 +176,14 @@ abt_report_slack
 # The order is the setup stage's: repair, then the incremental route
 # around legalization.
 set before [abt_placed_names]
+# repair_design inserts no clock gate and leaves clock nets alone, so
+# the held gates are released for it: with the 20% slew margin
+# (grt_pre.tcl) it must buffer the enable net of the fill port's V gate,
+# and a held load pin stopped it with RSZ-3006 (the trial after
+# top_cts_33)
+unset_dont_touch $clock_gates
 repair_design_helper
+set_dont_touch $clock_gates
 log_cmd global_route -start_incremental
 abt_legalize_new $before "repair after the final route"
 log_cmd global_route -end_incremental -allow_congestion \
