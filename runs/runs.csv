@@ -133,3 +133,4 @@ top_cts_30,tree stage with the first port-register balance (a late leaf given a 
 top_cts_31,tree stage as top_cts_30 with far registers moved only over 30 ps; its global-routing stage was ended by hand after the balance took the port registers from -11.4..+41.5 ps to -22.1..+54.4 ps at SS,-12.4,-208.6,-2.3,,,
 top_cts_32,tree stage with late subtrees lifted one level; its global-routing stage stopped with ODB-0370 on a held gate (t gate tree 70 to 93 ps late on the route),-12.1,-195.7,-3.5,,,
 top_cts_33,tree stage of commit 81fa67e (late subtrees climb by their lateness; 335 hold buffers); port registers -19.3..+33.8 ps at SS,-14.0,-204.4,-2.6,,,
+top_signoff_exceptions_1,signoff 1.6d --only exceptions on top_route_35: the two set_max_delay -through scan_en lines of the shift SDC reported as matching no path again (tool row kept),,,,,,

@@ -72,12 +72,21 @@ windows). The checks left are these:
 - ir: 21.83% static drop on VSS in the channel between tile rows 1 and 0
   and 5.89% on VDD in the west strip, against 1.7%, because pdn_trim.tcl
   left too few vias between the channels' rails and the grid (row D24);
-  pdn.tcl now puts an M6 pair of each net inside every row channel, which
-  flow/diag/channel_vias.py passes on the floorplan, not yet routed (the
-  routed databases of top_route_34 and 35 predate that change, commit
-  26bfd60);
 - electrical: 150 pins over the slew limit at SS;
-- exceptions: a 'tool:' row in signoff/pending.
+- exceptions: a 'tool:' row in signoff/pending, tried again with signoff
+  1.6d with the same finding.
+
+The top is being built again from its floorplan with the changes for
+these (run top_route_36, runs/top_route_36.rst): an M6 pair of each
+supply in every row channel (flow/diag/channel_vias.py passes on the
+placed database), the port registers' clock leaves balanced to the
+registers' mean in the tree stage and the global-routing stages, clock
+drivers sized or split for the clock-pin slew limit, buffers of their own
+for the lockup latches (row D25), and a 20% slew margin for repair in the
+global-routing stages. Its tree stage (top_cts_33) holds the port
+registers within -19.3 to +33.8 ps of the mean at SS on placement
+parasitics. Its routing and sign-off figures are in
+runs/top_route_36.rst as far as they were reached.
 
 Every figure below names the run or script that measured it. W = 32
 figures are kept where no W = 16 figure exists yet, and are marked so.
@@ -108,7 +117,7 @@ has been measured so far.
 | Mutants in the tile, all modules and control | 85%, 70% | 28 of 30, 15 of 20 | tile_signoff_5 |
 | Tile clock insertion | 230 ps share | 215.9 ps mean at SS after the tree stage | tile_cts_4 |
 | Top band cut demand | fits the tracks | on the 24.3 um band: 1,247 nets at the centre cut, 1,529 at the worst (2,200 to 3,300 at W = 32); not counted on the 33.75 um band | flow/diag/cut_demand.tcl, top_place_22 |
-| Top after the clock tree | ≥ 0 setup and hold | -5.6 ps setup, -1.2 ps hold (flow's figures, placement parasitics) with 1,139 hold buffers, most on scan links (123 in top_cts_28 of the second freeze; 9,188 at W = 32) | top_cts_29 (open) |
+| Top after the clock tree | ≥ 0 setup and hold | -14.0 ps setup, -2.6 ps hold (flow's figures, placement parasitics) with 335 hold buffers; port registers -19.3 to +33.8 ps from the mean at SS (-5.6 ps, -1.2 ps and 1,139 hold buffers in top_cts_29) | top_cts_33 |
 | Top global routing | no overflow | none in the setup stage and none after the hold stage, which put 2,552 hold buffers at 743 endpoints; -136.9 ps setup and -32.3 ps hold on global-routing parasitics | top_route_34 |
 | Top detailed routing, DRC, LVS | clean | 0 violations in the router's report (49 min on 14 threads); sign-off's routing, drc (427 of 2,132 windows) and lvs checks find nothing; with the trunk rule's double width on M6 and M7, 12 M7.W.3, 19 M6.W.3 and 2 M6.AUX.3 markers and 3 rectangle-only shapes at the core_clk pin (top_signoff_3) | top_route_35, top_signoff_4 |
 | Top setup and hold, routed | ≥ 0 | func: -113.5 ps setup at SS (385 endpoints), -11.7 ps at TT; hold -29.8 ps at SS, -34.5 ps at FF; every failing path from a fill_data port; shift hold the same | top_signoff_4 (open) |
