@@ -51,13 +51,17 @@ proc abt_report_slack {} {
   report_tns -digits 1
 }
 
-# The cells that stand before a change are known by name, so that all of
-# them, and only they, are locked while the new cells are legalized.
+# The cells that stand before a change are known by name and master, so
+# that all of them, and only they, are locked while the new cells are
+# legalized. A cell whose master changed is legalized with the new ones:
+# the clock balance sizes up tree cells, and locked in their old place
+# they overlapped their neighbours (DPL-0033 after the hold buffers, the
+# trial after top_cts_33).
 proc abt_placed_names {} {
   set names [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set names [$inst getName] 1
+      dict set names [$inst getName] [[$inst getMaster] getName]
     }
   }
   return $names
@@ -67,7 +71,8 @@ proc abt_legalize_new {before label} {
   set locked {}
   set new 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $before [$inst getName]]} {
+    if {[dict exists $before [$inst getName]]
+        && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked [list $inst {*}[$inst getLocation]]
