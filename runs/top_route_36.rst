@@ -71,3 +71,77 @@ not clear it, and estimate_parasitics -placement followed by
 -global_routing did. The second stopped with RSZ-3006: with the slew
 margin, repair_design had to buffer the enable net of the fill port's V
 gate, which the stage held with dont_touch.
+
+3 Global routing
+================
+
+The setup stage (5_1_grt_setup) routed the tree stage's database with no
+overflow in 8 min 26 s (wirelength 1,557,751 um). On its parasitics,
+before repair, it read -197.1 ps setup and -130.4 ps hold. Its balance
+(section 2) then took the port registers from -15.5..+40.6 ps to
+-16.8..+38.0 ps at SS, and -19.8..+20.6 ps to -17.3..+20.2 ps at FF,
+none over 41.7 ps; it sized up 19 and then 8 clock drivers and split
+three leaf gates of the output FIFO at ICGx5. repair_design, with the
+20% margin, inserted 343 buffers on 193 of 217 slew nets, and setup
+repair resized 448 cells (341 of them Vt swaps) and inserted 52 buffers.
+The stage ended at -64.4 ps setup (TNS -1,212.2 ps) and -40.3 ps hold on
+the route's parasitics, against -113.6 ps and -26.2 ps in the setup
+stage of top_route_34.
+
+The hold stage's first trial routed the setup stage's database again and
+balanced: the t gate's tree lay 37.8 to 53.4 ps late at SS on this
+route, and the port registers -29.2..+54.2 ps (254 over 41.7 ps). The
+first round lifted the t gate by 39.2 ps and sized up its 13 leaf
+buffers (-21.7..+47.3 ps, 101 over). The trial stopped after the hold
+buffers with DPL-0033: the cells that the balance had sized up were
+locked in their old places during the new cells' legalization and
+overlapped their neighbours. The stage now legalizes resized cells with
+the new ones.
+
+The second trial of the hold stage (the stage of this run) sized up 10,
+6 and 2 clock drivers for slew (55, 40 and then 16 clock pins over 75 ps
+at SS) and balanced in three rounds:
+
+=========== ============================== ==============================
+Round       Port registers at SS           Port registers at FF
+=========== ============================== ==============================
+before      -29.1..+54.3 ps, 254 over      -24.0..+32.7 ps, none over
+after 1     -21.8..+53.0 ps, 226 over      -17.5..+41.1 ps, none over
+after 2     -21.0..+59.0 ps, 243 over      -17.8..+46.8 ps, 51 over
+=========== ============================== ==============================
+
+The third round did not run, since the worst offset had grown. Round 1
+lifted the t gate by 39.2 ps and sized up the t tree's leaf buffers, and
+round 2 sized them up again; legalized in their new sizes, the larger
+leaf buffers loaded the t tree's upper nets, and the tree came later, not
+earlier. The t gate's tree therefore still lies about 50 ps late at SS on
+the route. The hold steps then put 1,704 hold buffers in (one endpoint
+left), and the final route of the stage ended with no overflow at -72.4
+ps setup (TNS -699.3 ps) and -26.3 ps hold on its parasitics (top_route_34:
+-136.9 ps and -32.3 ps with 2,552 hold buffers).
+
+4 Detailed routing
+==================
+
+Detailed routing started on 14 threads at the end of the hold stage.
+Its result is given below where it ended before this record was written.
+
+5 Not reached
+=============
+
+The final stage and sign-off were not run on this layout, so neither
+the static drop with the row-channel pairs nor the sign-off clocks,
+slack and electrical checks are measured for it.
+
+6 Next
+======
+
+- The t gate's tree: its upper levels drive 27 to 46 fF of wire from
+  BUFx8 cells, and on the route they are up to 93 ps slower than the
+  tree stage's M5 estimate. Whether the global router keeps these nets
+  on M4 and above (the database's clock layer range is M4 to M7) was not
+  checked. Build its upper levels from larger buffers, or with one more
+  level, in clock_leaf_recluster.tcl, and leave late leaves' drivers at
+  their size where the level above is the slow part.
+- Sign off the layout once routed (port skew, clock slew, slack,
+  electrical, static drop).
