@@ -138,10 +138,14 @@ slack and electrical checks are measured for it.
 
 - The t gate's tree: its upper levels drive 27 to 46 fF of wire from
   BUFx8 cells, and on the route they are up to 93 ps slower than the
-  tree stage's M5 estimate. Whether the global router keeps these nets
-  on M4 and above (the database's clock layer range is M4 to M7) was not
-  checked. Build its upper levels from larger buffers, or with one more
-  level, in clock_leaf_recluster.tcl, and leave late leaves' drivers at
-  their size where the level above is the slow part.
+  tree stage's M5 estimate. The hold stage's route guides (read by a
+  scratch script) keep the three upper nets mostly on M4 to M7 (about
+  264, 188 and 196 um of guide, 5 to 17 um of each on M1 to M3), while
+  the five leaf nets read (of 17) run on M1 to M3, one with 1.7 um of
+  M4, although the database's clock layer range is M4 to M7. Build the
+  upper levels from larger buffers, or with one more level, in
+  clock_leaf_recluster.tcl; leave late leaves' drivers at their size
+  where the level above is the slow part; and find why the leaf nets
+  leave the clock layers.
 - Sign off the layout once routed (port skew, clock slew, slack,
   electrical, static drop).
