@@ -136,3 +136,4 @@ top_cts_33,tree stage of commit 81fa67e (late subtrees climb by their lateness; 
 top_signoff_exceptions_1,signoff 1.6d --only exceptions on top_route_35: the two set_max_delay -through scan_en lines of the shift SDC reported as matching no path again (tool row kept),,,,,,
 top_route_36,5_1_grt setup stage of top_cts_33 (no overflow; balance kept the port registers within -16.8..+38.0 ps at SS; 20% slew margin: 343 buffers on 193 nets),-64.4,-1212.2,-40.3,0,,
 top_route_36,5_1_grt hold stage (balance left the t gate tree about 50 ps late at SS: port registers -21.0..+59.0 ps; 1704 hold buffers; routed again from the start),-72.4,-699.3,-26.3,0,,
+top_route_36,5_2_route: detailed routing on 14 threads (22110 5101 3798 275 52 15 13 10 10 2 2 0 violations; 54 min 24 s),,,,,0,

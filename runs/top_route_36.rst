@@ -123,8 +123,11 @@ ps setup (TNS -699.3 ps) and -26.3 ps hold on its parasitics (top_route_34:
 4 Detailed routing
 ==================
 
-Detailed routing started on 14 threads at the end of the hold stage.
-Its result is given below where it ended before this record was written.
+`make route-top` ran detailed routing on 14 threads from the hold
+stage's database: 22,110, 5,101, 3,798, 275, 52, 15, 13, 10, 10, 2, 2
+and 0 violations in 54 min 24 s (detailed_route's own report; total
+wire length 1,508,420 um). The final stage had started when this record
+was written; its result is not recorded here.
 
 5 Not reached
 =============
