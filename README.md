@@ -119,7 +119,7 @@ has been measured so far.
 | Top band cut demand | fits the tracks | on the 24.3 um band: 1,247 nets at the centre cut, 1,529 at the worst (2,200 to 3,300 at W = 32); not counted on the 33.75 um band | flow/diag/cut_demand.tcl, top_place_22 |
 | Top after the clock tree | ≥ 0 setup and hold | -14.0 ps setup, -2.6 ps hold (flow's figures, placement parasitics) with 335 hold buffers; port registers -19.3 to +33.8 ps from the mean at SS (-5.6 ps, -1.2 ps and 1,139 hold buffers in top_cts_29) | top_cts_33 |
 | Top global routing | no overflow | none in the setup stage and none after the hold stage, which put 1,704 hold buffers in; -72.4 ps setup and -26.3 ps hold on global-routing parasitics (top_route_34: -136.9 ps and -32.3 ps with 2,552 hold buffers); the fill port's t gate tree still about 50 ps late at SS on the route | top_route_36 |
-| Top detailed routing, DRC, LVS | clean | rebuilt top (top_route_36): 0 violations in the router's report after 12 iterations (54 min on 14 threads), not yet checked by sign-off; 0 violations in the router's report (49 min on 14 threads); sign-off's routing, drc (427 of 2,132 windows) and lvs checks find nothing; with the trunk rule's double width on M6 and M7, 12 M7.W.3, 19 M6.W.3 and 2 M6.AUX.3 markers and 3 rectangle-only shapes at the core_clk pin (top_signoff_3) | top_route_35, top_signoff_4 |
+| Top detailed routing, DRC, LVS | clean | rebuilt top (top_route_36): 0 violations in the router's report after 12 iterations (54 min on 14 threads), not yet checked by sign-off; top_route_35: 0 violations in the router's report (49 min on 14 threads); sign-off's routing, drc (427 of 2,132 windows) and lvs checks find nothing; with the trunk rule's double width on M6 and M7, 12 M7.W.3, 19 M6.W.3 and 2 M6.AUX.3 markers and 3 rectangle-only shapes at the core_clk pin (top_signoff_3) | top_route_35, top_signoff_4 |
 | Top setup and hold, routed | ≥ 0 | func: -113.5 ps setup at SS (385 endpoints), -11.7 ps at TT; hold -29.8 ps at SS, -34.5 ps at FF; every failing path from a fill_data port; shift hold the same | top_signoff_4 (open) |
 | Clock insertion, skew | 595 ps, 100 ps | flat at SS on the flow's extraction of both levels: 501.2 to 721.4 ps, skew 220.2 ps (tile pins 309.0 to 369.3 ps, 188.9 to 234.3 ps inside the tiles); sign-off port skew 85.0 ps against 41.7 ps | flow/metrics/insertion.tcl on top_route_34's final netlists, top_signoff_3 (open) |
 | Flip-flops behind clock gates | ≥ 92% | 99.41% for the block, 93.38% for the top's own (99.55% for the block at W = 32) | flow/metrics/gated_share.py on top_route_34 |
